@@ -101,11 +101,16 @@ set pin_box [$pin getBBox]
 $buffer setLocation [expr {[$pin_box xMin] - [$master getWidth] - [dbu 2.0]}] [$pin_box yMin]
 $buffer setPlacementStatus PLACED
 
+# SCAN CHAINS ALONG THE TREE
+source flow/scan_restitch.tcl
+
 # PORT BUDGETS FOLLOW THE TREE
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The new shift nets are checked for slew, capacitance and fanout with the rest.
+repair_design
 repair_clock_nets
 pad_wide_cells
 detailed_placement

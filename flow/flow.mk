@@ -25,8 +25,11 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/c
         DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
 # OPENROAD STAGES
+# The detailed router's result depends on its thread count, so that count is fixed here and
+# does not follow NUM_CORES.
+ROUTE_THREADS := 12
 STAGE = cd $(FLOW_ROOT) && BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) \
-        $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD_DIR)/logs/$(2).log $(1)
+        $(OPENROAD) -no_init -no_splash -exit -threads $(or $(3),$(NUM_CORES)) -log $(BUILD_DIR)/logs/$(2).log $(1)
 COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/common.tcl
 FLOW_SDC := $(FLOW_ROOT)/constraints/yacuiba_iou.flow.sdc $(FLOW_ROOT)/constraints/yacuiba_iou.func.sdc
 FUNC_SDC := $(FLOW_ROOT)/constraints/yacuiba_iou.func.sdc
@@ -84,7 +87,7 @@ $(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/global.inputs
 	$(call STAGE,$(FLOW_DIR)/place_global.tcl,3_1_global)
 
 $(BUILD_DIR)/detail.inputs: $(BUILD_DIR)/3_1_global.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_DIR)/place_detail.tcl $(COMMON) $(FLOW_SDC))
+	$(call stamp_inputs,$< $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/netlist.tcl $(COMMON) $(FLOW_SDC))
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/detail.inputs
 	$(call STAGE,$(FLOW_DIR)/place_detail.tcl,3_2_place_detail)
 
@@ -114,7 +117,7 @@ final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_DIR)/cts.tcl $(COMMON) $(FLOW_SDC))
+	$(call stamp_inputs,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/netlist.tcl $(COMMON) $(FLOW_SDC))
 $(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/cts.inputs
 	$(call STAGE,$(FLOW_DIR)/cts.tcl,4_1_cts)
 
@@ -131,7 +134,7 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.inputs
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/route_detail.tcl $(COMMON))
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs
-	$(call STAGE,$(FLOW_DIR)/route_detail.tcl,5_2_route)
+	$(call STAGE,$(FLOW_DIR)/route_detail.tcl,5_2_route,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/finish.tcl $(COMMON))

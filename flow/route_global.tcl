@@ -10,9 +10,34 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # With the full margin on top of the blockages, M6 over the SRAM columns overflowed (runs, Routing).
 set_global_routing_layer_adjustment M2-M5 $routing_adjustment
 set_global_routing_layer_adjustment M6-M7 0.05
+pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
+puts [format "before repair: setup worst_slack %.1f ps, hold worst_slack %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# REPAIR ON ROUTED PARASITICS
+# Wires now follow their routes, so slew, setup and hold are repaired again. Each repair is
+# legalized and its nets routed again incrementally.
+pad_wide_cells
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rule and its library has no diode cell, so there is
+# nothing to repair; the antenna check of the sign-off still runs on the final database.
+check_placement -verbose
+global_connect
 
 # TRUNK RULE
 # The rule goes on after the global route, for the detailed router. Given to the global router,

@@ -25,7 +25,8 @@ $(CHECKS_DIR)/cells/%_SL.v: $(STDCELL_DIR)/%.v
 
 # SCAN SHIFT
 SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
-SCAN_ORDER ?= $(BUILD_DIR)/reports/3_scan_order.txt
+# The clock tree stage restitches the chains; its order file is the final one.
+SCAN_ORDER ?= $(BUILD_DIR)/reports/4_scan_order.txt
 
 scan-shift: $(CELL_COPIES)
 	cd $(CHECKS_ROOT) && $(PYTHON) scripts/scan_shift.py \
