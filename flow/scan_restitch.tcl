@@ -1,11 +1,11 @@
 # SCAN RESTITCH BY CLOCK LEAF
 # Sourced by the clock tree stage once the tree is built. Stitched by location at global
 # placement, neighbouring flops of a chain often sat under different clock gates, whose arrivals
-# differ by up to 170 ps at FF, and 11,768 of the 14,960 hold buffers of the first global route
-# drove shift inputs
-# (runs, Scan restitch). Each chain keeps its flops, its head and its ports, and is walked again:
-# flops on one leaf net of the tree follow each other, and the walk prefers the next leaf under
-# the same gate. The new order is written to reports/4_scan_order.txt and 4_scan_chains.rpt.
+# differ by up to 170 ps at FF; 11,768 of the 14,960 hold buffers of the first global route drove
+# shift inputs (runs, Scan restitch). Each chain keeps its flops, its head and its ports, and is
+# walked again: flops on one leaf net of the tree follow each other, and the walk prefers the
+# next leaf under the same gate. The new order goes to reports/4_scan_order.txt and
+# reports/4_scan_chains.rpt.
 
 source flow/netlist.tcl
 
