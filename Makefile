@@ -22,9 +22,12 @@ early: $(BUILD_DIR)/3_1_global.odb
 
 # LAYOUT PICTURE
 # The GUI needs no display when Qt draws offscreen.
+# PICTURE_ROUTES=1 draws the signal and clock wires too, for a routed database.
 PICTURE_DB ?= $(BUILD_DIR)/3_place.odb
+PICTURE_PNG ?= runs/layout_placed.png
+PICTURE_ROUTES ?= 0
 picture: $(PICTURE_DB)
-	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=runs/layout_placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_ROUTES=$(PICTURE_ROUTES) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
 # FULL SIGN-OFF

@@ -109,10 +109,11 @@ check-floorplan:
 	  --build $(BUILD_DIR) --placed $(PLACED_DB) --settings $(FLOW_DIR)/settings.tcl
 
 # CLOCK TREE AND ROUTING
-.PHONY: cts route-global route final gds views
+.PHONY: cts route-global route eco final gds views
 cts: $(BUILD_DIR)/4_cts.odb
 route-global: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -136,7 +137,13 @@ $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_detail.tcl,5_2_route,$(ROUTE_THREADS))
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
+# The timing ECO repairs on extracted parasitics and routes again only what it touched.
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_balance.tcl $(COMMON) $(FLOW_SDC))
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.inputs
+	$(call STAGE,$(FLOW_DIR)/eco.tcl,5_3_eco,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_3_eco.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/finish.tcl $(COMMON))
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/final.inputs
 	$(call STAGE,$(FLOW_DIR)/finish.tcl,6_final)

@@ -1,0 +1,97 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_corners $build_dir/5_2_route.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# TIMING ECO ON THE ROUTED DATABASE
+# The last setup and hold misses are repaired on extracted parasitics, and only the cells and
+# nets that the repair touches are placed and routed again.
+
+proc slack_line {label} {
+  return [format "%s: setup worst_slack %.1f ps tns %.1f ps, hold worst_slack %.1f ps tns %.1f ps" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+
+# PARASITICS FROM THE ROUTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/5_3_eco_extracted.spef
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+file delete $spef
+set report [open $build_dir/reports/5_3_eco.rpt w]
+puts $report [slack_line "routed"]
+puts [slack_line "routed"]
+
+# CELLS BEFORE THE REPAIR
+set before {}
+foreach inst [[block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+source flow/port_balance.tcl
+puts $report $port_balance_summary
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5
+puts $report [slack_line "repaired, extracted parasitics on the nets that kept their pins"]
+
+# LEGALIZATION OF NEW AND RESIZED CELLS ONLY
+# Cells that kept their master are locked while the new and resized ones are legalized.
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] in {LOCKED FIRM COVER}} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+pad_wide_cells
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# NETS TO ROUTE AGAIN
+# Every net on a new, resized or moved cell loses its wire, so the router takes it up afresh.
+set changed_cells 0
+set touched {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getId] $net }
+  }
+}
+set cleared 0
+dict for {id net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[[block] findInst $name] eq "NULL"} { incr removed }
+}
+puts $report "cells new, resized or moved: $changed_cells; removed: $removed; nets routed again: [dict size $touched] ($cleared had wires)"
+global_route -end_incremental
+
+# DETAILED ROUTE AND FILL
+detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
+  -output_drc $build_dir/reports/5_3_eco_drc.rpt
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+close $report
+
+write_db $build_dir/5_3_eco.odb
