@@ -73,10 +73,15 @@ foreach name {VIA23 VIA34 VIA45 VIA56 VIA67 VIA78 VIA89} {
 }
 set m8_pad_half [dbu 0.020]
 set m8_spacing_dbu [dbu 0.040]
+set v8_clearance [dbu 0.060]
+set m8_patch_half [dbu 0.100]
 
-# The free M6 track nearest to y whose M8 landing keeps its spacing to the other net's M8 straps.
-proc landing_track {y blocked} {
-  global m6_first m6_pitch m6_tracks reserved_period m8_pad_half m8_spacing_dbu landings
+# The free M6 track nearest to y, as {track mode}. A landing whose M8 pad lies wholly inside a
+# strap of its own net ends there, and the strap's via array carries it up ("strap"). Any other
+# landing keeps clear of every M8 strap, by the M8 spacing from the other net's and by the V8
+# spacing from its own net's via arrays, and gets a VIA89 of its own ("pad").
+proc landing_track {y blocked own} {
+  global m6_first m6_pitch m6_tracks reserved_period m8_pad_half m8_spacing_dbu v8_clearance landings
   if {[dict exists $landings $y]} { return [dict get $landings $y] }
   set nearest [expr {round(double($y - $m6_first) / $m6_pitch)}]
   set best ""
@@ -91,35 +96,57 @@ proc landing_track {y blocked} {
         break
       }
     }
-    if {$clear && ($best eq "" || abs($track - $y) < abs($best - $y))} { set best $track }
+    if {!$clear} continue
+    set mode pad
+    foreach strap $own {
+      lassign $strap - low - high
+      if {$track - $m8_pad_half >= $low && $track + $m8_pad_half <= $high} {
+        set mode strap
+        break
+      }
+      if {$track + $m8_pad_half + $v8_clearance > $low && $track - $m8_pad_half - $v8_clearance < $high} {
+        set mode ""
+        break
+      }
+    }
+    if {$mode eq ""} continue
+    if {$best eq "" || abs($track - $y) < abs([lindex $best 0] - $y)} { set best [list $track $mode] }
   }
   dict set landings $y $best
   return $best
 }
 
-proc add_stack {swire x y first blocked} {
-  global vias
-  set landing [landing_track $y $blocked]
+# An M8 pad alone is below the layer's minimum area, so a pad landing gets an M8 patch along
+# the layer's direction.
+proc add_stack {swire x y first blocked own} {
+  global vias m8_pad_half m8_patch_half
+  set landing [landing_track $y $blocked $own]
   if {$landing eq ""} { return 0 }
+  lassign $landing track mode
   if {$first eq "M2"} {
     set jog_layer M3
     set below {VIA23}
-    set above {VIA34 VIA45 VIA56 VIA67 VIA78 VIA89}
+    set above {VIA34 VIA45 VIA56 VIA67 VIA78}
   } else {
     set jog_layer M5
     set below {VIA45}
-    set above {VIA56 VIA67 VIA78 VIA89}
+    set above {VIA56 VIA67 VIA78}
   }
+  if {$mode eq "pad"} { lappend above VIA89 }
   foreach name $below {
     odb::dbSBox_create $swire [dict get $vias $name] $x $y STRIPE
   }
   set layer [[ord::get_db_tech] findLayer $jog_layer]
   set half [expr {[$layer getWidth] / 2}]
   set reach [dbu 0.027]
-  odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {min($y, $landing) - $reach}] \
-    [expr {$x + $half}] [expr {max($y, $landing) + $reach}] STRIPE
+  odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {min($y, $track) - $reach}] \
+    [expr {$x + $half}] [expr {max($y, $track) + $reach}] STRIPE
   foreach name $above {
-    odb::dbSBox_create $swire [dict get $vias $name] $x $landing STRIPE
+    odb::dbSBox_create $swire [dict get $vias $name] $x $track STRIPE
+  }
+  if {$mode eq "pad"} {
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] [expr {$x - $m8_patch_half}] \
+      [expr {$track - $m8_pad_half}] [expr {$x + $m8_patch_half}] [expr {$track + $m8_pad_half}] STRIPE
   }
   return 1
 }
@@ -152,6 +179,7 @@ set stack_margin [dbu 0.030]
 foreach net {VDD VSS} other {VSS VDD} {
   set swire [odb::dbSWire_create [[block] findNet $net] ROUTED]
   set blocked [supply_shapes $other M8]
+  set own [supply_shapes $net M8]
   set landings {}
   set targets {}
   foreach rail [supply_shapes $net M2] {
@@ -173,7 +201,7 @@ foreach net {VDD VSS} other {VSS VDD} {
       set y [expr {($bottom + $top) / 2}]
       foreach x $columns {
         if {$x - $stack_margin < $left || $x + $stack_margin > $right} continue
-        if {[add_stack $swire $x $y $layer $blocked]} { incr stacks } else { incr missed }
+        if {[add_stack $swire $x $y $layer $blocked $own]} { incr stacks } else { incr missed }
       }
     }
   }
