@@ -76,10 +76,10 @@ set m8_spacing_dbu [dbu 0.040]
 set v8_clearance [dbu 0.060]
 set m8_patch_half [dbu 0.100]
 
-# The free M6 track nearest to y, as {track mode}. A landing whose M8 pad lies wholly inside a
-# strap of its own net ends there, and the strap's via array carries it up ("strap"). Any other
-# landing keeps clear of every M8 strap, by the M8 spacing from the other net's and by the V8
-# spacing from its own net's via arrays, and gets a VIA89 of its own ("pad").
+# The free M6 track nearest to y, as {track mode strap}. A landing near a strap of its own net
+# ends on that strap, since a VIA89 of its own would stand too close to the strap's via array:
+# a pad wholly inside the strap needs nothing more ("strap"), and one beside it or partly over
+# it gets an M8 tab out to it ("tab"). Any other landing gets a VIA89 of its own ("pad").
 proc landing_track {y blocked own} {
   global m6_first m6_pitch m6_tracks reserved_period m8_pad_half m8_spacing_dbu v8_clearance landings
   if {[dict exists $landings $y]} { return [dict get $landings $y] }
@@ -97,32 +97,32 @@ proc landing_track {y blocked own} {
       }
     }
     if {!$clear} continue
-    set mode pad
+    set landing [list $track pad {}]
     foreach strap $own {
       lassign $strap - low - high
       if {$track - $m8_pad_half >= $low && $track + $m8_pad_half <= $high} {
-        set mode strap
+        set landing [list $track strap $strap]
         break
       }
       if {$track + $m8_pad_half + $v8_clearance > $low && $track - $m8_pad_half - $v8_clearance < $high} {
-        set mode ""
+        set landing [list $track tab $strap]
         break
       }
     }
-    if {$mode eq ""} continue
-    if {$best eq "" || abs($track - $y) < abs([lindex $best 0] - $y)} { set best [list $track $mode] }
+    if {$best eq "" || abs($track - $y) < abs([lindex $best 0] - $y)} { set best $landing }
   }
   dict set landings $y $best
   return $best
 }
 
-# An M8 pad alone is below the layer's minimum area, so a pad landing gets an M8 patch along
-# the layer's direction.
+# An M8 pad alone is below the layer's minimum area, so a pad landing gets an M8 patch along the
+# layer's direction. A tab reaches from the pad into the strap and stands out of it by at least
+# the layer's minimum step.
 proc add_stack {swire x y first blocked own} {
   global vias m8_pad_half m8_patch_half
   set landing [landing_track $y $blocked $own]
   if {$landing eq ""} { return 0 }
-  lassign $landing track mode
+  lassign $landing track mode strap
   if {$first eq "M2"} {
     set jog_layer M3
     set below {VIA23}
@@ -144,9 +144,21 @@ proc add_stack {swire x y first blocked own} {
   foreach name $above {
     odb::dbSBox_create $swire [dict get $vias $name] $x $track STRIPE
   }
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set step [dbu 0.040]
   if {$mode eq "pad"} {
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] [expr {$x - $m8_patch_half}] \
-      [expr {$track - $m8_pad_half}] [expr {$x + $m8_patch_half}] [expr {$track + $m8_pad_half}] STRIPE
+    odb::dbSBox_create $swire $m8 [expr {$x - $m8_patch_half}] [expr {$track - $m8_pad_half}] \
+      [expr {$x + $m8_patch_half}] [expr {$track + $m8_pad_half}] STRIPE
+  } elseif {$mode eq "tab"} {
+    lassign $strap - low - high
+    if {$track > ($low + $high) / 2} {
+      set bottom [expr {$high - $step}]
+      set top [expr {max($track + $m8_pad_half, $high + $step)}]
+    } else {
+      set bottom [expr {min($track - $m8_pad_half, $low - $step)}]
+      set top [expr {$low + $step}]
+    }
+    odb::dbSBox_create $swire $m8 [expr {$x - $m8_patch_half}] $bottom [expr {$x + $m8_patch_half}] $top STRIPE
   }
   return 1
 }
@@ -175,11 +187,13 @@ proc macro_pin_shapes {inst pin layer} {
   return $shapes
 }
 
+# The M8 straps are read before any stack adds M8 shapes of its own.
 set stack_margin [dbu 0.030]
+set m8_straps [dict create VDD [supply_shapes VDD M8] VSS [supply_shapes VSS M8]]
 foreach net {VDD VSS} other {VSS VDD} {
   set swire [odb::dbSWire_create [[block] findNet $net] ROUTED]
-  set blocked [supply_shapes $other M8]
-  set own [supply_shapes $net M8]
+  set blocked [dict get $m8_straps $other]
+  set own [dict get $m8_straps $net]
   set landings {}
   set targets {}
   foreach rail [supply_shapes $net M2] {
