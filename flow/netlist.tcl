@@ -1,5 +1,4 @@
-# Netlist edits that more than one stage makes on the database.
-
+# UNREAD NETS
 # Nets that nothing reads and that only buffers or tie cells drive, as {net drivers} pairs.
 # Restitching and port moves leave such cells behind, and the netlist would print each one as a
 # second driver of a port or as a floating branch.

@@ -1,12 +1,7 @@
 # PORT REGISTER BALANCE
-# Port budgets count from the mean clock arrival at the registers, and the specification holds
-# every register on a port path within 5% of the period of that mean at every corner. The tree
-# builder clocks some leaves of port registers early (up to 92 ps at SS, runs, Timing ECO), so
-# each early leaf's port registers get delay buffers of their own, placed at their centre. Late
-# port registers cannot be helped by delay and are only reported.
-#
-# Sourced with the design loaded, both corners defined, clocks propagated and parasitics known.
-# Sets port_balance_summary to a line for the stage's report.
+# Port registers must arrive within 5% of the period of the mean clock arrival at every corner.
+# The tree builder clocks some leaves of port registers early, so their registers get a delay
+# buffer of their own, in up to three rounds. Late ones cannot be helped and are only counted.
 
 set port_balance_groups {
   in  {ingress*_valid ingress*_data* ingress*_be* ingress*_hdr*}

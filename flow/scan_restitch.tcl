@@ -1,11 +1,7 @@
-# SCAN RESTITCH BY CLOCK LEAF
-# Sourced by the clock tree stage once the tree is built. Stitched by location at global
-# placement, neighbouring flops of a chain often sat under different clock gates, whose arrivals
-# differ by up to 170 ps at FF; 11,768 of the 14,960 hold buffers of the first global route drove
-# shift inputs (runs, Scan restitch). Each chain keeps its flops, its head and its ports, and is
-# walked again: flops on one leaf net of the tree follow each other, and the walk prefers the
-# next leaf under the same gate. The new order goes to reports/4_scan_order.txt and
-# reports/4_scan_chains.rpt.
+# SCAN RESTITCH
+# Neighbours in a chain stitched by location often sit under different clock gates, and their
+# shift paths then need hold buffers (runs, Scan restitch). Each chain keeps its flops, head
+# and ports, and is walked again leaf by leaf, preferring the next leaf under the same gate.
 
 source flow/netlist.tcl
 
