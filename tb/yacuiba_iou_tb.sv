@@ -2045,6 +2045,64 @@ module yacuiba_iou_tb;
       fail($sformatf("STATUS %08h shows stream %0d drained with %s", value, stream, why));
   endtask
 
+  // Stream 3 takes a read at the edge that samples the acknowledgment of its only
+  // outstanding write, while STATUS is read. The read then waits for a credit, so
+  // stream 3 is never drained during the access. The core samples STATUS in one
+  // cycle that moves with the phase of the two clocks, so the handover is moved
+  // in steps of a third of a core period.
+  task automatic status_at_handover();
+    int ack_slice;
+    int read_slice;
+    int trials;
+    ack_slice = 10;
+    read_slice = 11;
+    trials = 0;
+
+    // no credit left at the read's port
+    rx_credit_hold[read_slice] = 1;
+    push_write(3, slice_address(read_slice), 16);
+    set_enable(4'h8);
+    wait_traffic(2000, "write that takes every credit of slice 11");
+
+    // Word 0 of the request is sampled 10 ns after the reference edge, and the
+    // response follows at 90 ns.
+    for (real offset_ns = 30.0; offset_ns < 90.0; offset_ns += period_ns / 3.0) begin
+      logic [31:0] value;
+      rx_ack_hold[ack_slice][3] = 1;
+      push_write(3, slice_address(ack_slice), 1);
+      while (rx_acks_pending[ack_slice] == 0)
+        @(negedge clk);
+      wait_cycles(8);
+
+      @(posedge ring_clk);
+      fork
+        ring_access(0, REG_STATUS, 32'h0, RING_DONE, value);
+        begin
+          #(offset_ns);
+          @(negedge clk);
+          rx_ack_hold[ack_slice][3] = 0;
+          push_read(3, slice_address(read_slice));
+        end
+      join
+      if (value[3])
+        fail($sformatf("STATUS %08h shows stream 3 drained with a read waiting for a credit, handover at %.1f ns",
+                       value, offset_ns));
+
+      // one credit lets the read go
+      @(negedge clk);
+      rx_credit_hold[read_slice] = 0;
+      @(negedge clk);
+      rx_credit_hold[read_slice] = 1;
+      wait_traffic(2000, "read after the handover");
+      trials++;
+    end
+    $display("ring: STATUS read across %0d handovers on stream 3", trials);
+
+    set_enable(4'h0);
+    rx_credit_hold[read_slice] = 0;
+    wait_traffic(2000, "credits of slice 11");
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     receivers(16, 3, 2, 3, 3);
@@ -2139,6 +2197,10 @@ module yacuiba_iou_tb;
     refuse_interleave("read and atomic waiting for a credit");
     rx_credit_hold[6] = 0;
     wait_traffic(2000, "read and atomic after the credits returned");
+    wait_drained_status();
+
+    // a read taken as the last acknowledgment arrives
+    status_at_handover();
     wait_drained_status();
     ring_write(REG_INTERLEAVE, 32'h0000_0001);
     ring_expect(REG_INTERLEAVE, 32'h0000_0001);
