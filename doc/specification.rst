@@ -288,7 +288,8 @@ Clocks
 
 - Insertion delay is at most 350 ps at SS, SRAM clock pins included, to balance with the transaction layer and the fabric stops. The design review put the estimate at about 325 ps. The built tree gives about 400 ps at the registers before routing (runs, Clock tree), which misses the target.
 - A clock gate is clocked about 200 ps before the registers that compute its enable, so enable paths into the gates are the tightest setup paths after the tree.
-- Port registers lie within 50 ps of the mean clock arrival, against which the ports are timed.
+- Port registers lie within 5% of the period (58.8 ps) of the mean clock arrival at every corner, since the ports are timed from that mean. The tree builder clocks some leaves of port registers up to 92 ps early at SS, so the timing ECO after routing gives those registers a delay buffer of their own (runs, Timing ECO).
+- The scan chains are stitched by location after global placement and walked again once the tree is built, leaf net by leaf net, so that a shift path seldom joins two subtrees of different delay (runs, Scan restitch).
 - ``ring_clk`` (10 ns) is asynchronous to ``clk`` and drives only the ring node and its synchronizers. Its tree is small and has no insertion target.
 
 Timing exceptions
