@@ -89,7 +89,7 @@ global_route -end_incremental
 # DETAILED ROUTE AND FILL
 detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
   -output_drc $build_dir/reports/5_3_eco_drc.rpt
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
 check_placement -verbose
 global_connect
 close $report

@@ -8,9 +8,11 @@ detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
   -output_drc $build_dir/reports/5_2_route_drc.rpt
 
 # FILL
-# Fill goes in after routing, so plain fillers only: decap cells carry metal that the router
-# has not seen.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The routed database is kept before fill, so that a failed fill costs no second route. Fill
+# goes in after routing, so plain fillers only, of every Vt flavour: decap cells carry metal that
+# the router has not seen.
+write_db $build_dir/5_2_route_unfilled.odb
+filler_placement [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
 check_placement -verbose
 global_connect
 
