@@ -87,7 +87,9 @@ puts $report "cells new, resized or moved: $changed_cells; removed: $removed; ne
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
-detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
+# The main route left its last few violations from its eighth pass on, so the ECO's route stops
+# after 20 passes.
+detailed_route -droute_end_iter 20 -or_seed 1 -verbose 1 \
   -output_drc $build_dir/reports/5_3_eco_drc.rpt
 filler_placement [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
 check_placement -verbose

@@ -74,3 +74,22 @@ Checks on the globally routed netlist
 -------------------------------------
 
 Detailed routing and fill change no logic, so the logic checks of sign-off were run on the globally routed database through a copy of the sign-off configuration that names it (``signoff run --only size,structure,crossings,equiv,rtl``, 2 cores, outside the flow). All five passed their items. Each failed only on the rule that a pending row under which nothing fails must go, since the rows stand for the final database. ``equiv`` compared with ``scan_en`` at 0 and left the 16 scan outputs out, as [[inserted]] says. ``rtl`` took 25 minutes.
+
+Second detailed route
+---------------------
+
+The second route ran in the flow's ``make signoff`` run (commit 17ce049), on the globally routed database of runs table row 7, with the scan chains restitched, 5,891 hold buffers instead of about 16,000, and repair on the global route's parasitics. The router ran on 12 threads with ``-droute_end_iter 64`` and peaked at 22.7 GB:
+
+=========  ===========  ==========
+Pass       Violations   Time (min)
+=========  ===========  ==========
+0          64,384       45
+1          17,259       51
+2          14,756       41
+3          1,583        21
+4          167          4
+5          32           1
+6 to 63    10, then 4   about 25
+=========  ===========  ==========
+
+The first pass started from about the same count as the stopped route (70,571), with the same mix of M2 end-of-line keep-out, spacing and shorts. The count fell below 2,000 at the fourth pass, and the last four violations stood from the eighth pass to the end. The passes after the eighth changed nothing and took about 25 minutes, so the flow should stop earlier.
