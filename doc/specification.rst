@@ -536,6 +536,6 @@ Open points
 - The saturated read release rate is exactly the required 0.5 per stream, with no margin. The sign-off bench run measured 0.498 for the slowest stream. Over seeds 1 to 8 the slowest stream gave 0.500 on five seeds and 0.498 on three, where a single cycle lost to a port collision in the window shows.
 - The first placement missed setup by 43.8 ps at SS with ideal clocks, in a loop between the ingress pin slots and the token stage's ready. Timing repair after the clock tree closed it by sizing (+1.8 ps with placement parasitics), so the RTL was not changed.
 - Insertion delay is 499.2 ps at SS on the clock tree database with placement parasitics, against 350 ps. The gated subtrees below the 88 clock gates and the delay buffers that balance the rest against them set it (runs, Clock tree).
-- The clock gates are clocked about 200 ps before the registers that compute their enables. After the global route the release loop misses setup by up to 70.8 ps into the head clock gates of the order queues.
-- Hold repair after the clock tree inserted about 16,000 buffers and left -65.9 ps at FF. Most misses are scan shift paths between neighbouring flops under different clock gates, since the chains are stitched by location alone.
+- The clock gates are clocked about 200 ps before the registers that compute their enables, so their enable paths are the tightest setup paths. Repair on the global route's parasitics met setup with 0.7 ps to spare (runs, table row 7), and the release loop into the order queues' head clock gates was the worst path before it.
+- Hold was met at FF after the global route (+5.0 ps) once the scan chains were restitched along the clock tree, which cut the hold buffers from about 16,000 to 5,891 (runs, Scan restitch).
 - Power and IR drop have not been computed.

@@ -89,7 +89,17 @@ Pass       Violations   Time (min)
 3          1,583        21
 4          167          4
 5          32           1
-6 to 63    10, then 4   about 25
+6 to 63    10, then 4   about 31
 =========  ===========  ==========
 
-The first pass started from about the same count as the stopped route (70,571), with the same mix of M2 end-of-line keep-out, spacing and shorts. The count fell below 2,000 at the fourth pass, and the last four violations stood from the eighth pass to the end. The passes after the eighth changed nothing and took about 25 minutes, so the flow should stop earlier.
+The first pass started from about the same count as the stopped route (70,571), with the same mix of M2 end-of-line keep-out, spacing and shorts. The count fell below 2,000 at the fourth pass, and the last four violations stood from the eighth pass to the end. The passes after the eighth changed nothing and took about half an hour, so the flow should stop earlier.
+
+The route ended after all 64 passes with four violations, the same one in each stream's order queue: M4 spacing between the header SRAM and bit 0 of the snapshot read data, whose wire passes the macro at 72.14 um:
+
+::
+
+  violation type: Metal Spacing
+    srcs: inst:g_stream\[0\].u_order_queue/u_header_ram/u_macro net:g_stream\[0\].u_order_queue/snapshot_read_data\[0\]
+    bbox = (189.0640, 72.1440) - (189.0880, 72.1920) on Layer M4
+
+Total wire length is 1.36 m, with 1,363,841 vias, and the route took 3 h 14 min (36 CPU hours). The database before fill and the filled one were both written.
