@@ -288,7 +288,7 @@ Clocks
 
 - Insertion delay is at most 350 ps at SS, SRAM clock pins included, to balance with the transaction layer and the fabric stops. The design review put the estimate at about 325 ps. The built tree gives about 400 ps at the registers before routing (runs, Clock tree), which misses the target.
 - A clock gate is clocked about 200 ps before the registers that compute its enable, so enable paths into the gates are the tightest setup paths after the tree.
-- Port registers lie within 5% of the period (58.8 ps) of the mean clock arrival at every corner, since the ports are timed from that mean. The tree builder clocks some leaves of port registers up to 92 ps early at SS, so the timing ECO after routing gives those registers a delay buffer of their own (runs, Timing ECO).
+- Port registers lie within 5% of the period (58.8 ps) of the mean clock arrival at every corner, since the ports are timed from that mean. The tree builder clocks some leaves of port registers up to 92 ps early at SS, so the flow's timing ECO gives those registers a delay buffer of their own. That stage does not route its changes correctly yet, so the final database is taken without it (runs, First sign-off of the routed level).
 - The scan chains are stitched by location after global placement and walked again once the tree is built, leaf net by leaf net, so that a shift path seldom joins two subtrees of different delay (runs, Scan restitch).
 - ``ring_clk`` (10 ns) is asynchronous to ``clk`` and drives only the ring node and its synchronizers. Its tree is small and has no insertion target.
 
@@ -537,5 +537,7 @@ Open points
 - The first placement missed setup by 43.8 ps at SS with ideal clocks, in a loop between the ingress pin slots and the token stage's ready. Timing repair after the clock tree closed it by sizing (+1.8 ps with placement parasitics), so the RTL was not changed.
 - Insertion delay is 499.2 ps at SS on the clock tree database with placement parasitics, against 350 ps. The gated subtrees below the 88 clock gates and the delay buffers that balance the rest against them set it (runs, Clock tree).
 - The clock gates are clocked about 200 ps before the registers that compute their enables, so their enable paths are the tightest setup paths. Repair on the global route's parasitics met setup with 0.7 ps to spare (runs, table row 7), and the release loop into the order queues' head clock gates was the worst path before it.
-- Hold was met at FF after the global route (+5.0 ps) once the scan chains were restitched along the clock tree, which cut the hold buffers from about 16,000 to 5,891 (runs, Scan restitch).
-- Power and IR drop have not been computed.
+- Hold was met at FF after the global route (+5.0 ps) once the scan chains were restitched along the clock tree, which cut the hold buffers from about 16,000 to 5,891 (runs, Scan restitch). On the extracted routed layout, sign-off reads setup -18.9 ps at SS and hold -13.8 ps at FF, which the timing ECO is meant to repair (runs, First sign-off of the routed level).
+- Gate-level simulation fails in four runs from some random and all-ones starts, while every run passes on the RTL. Either state that reset does not set or an SRAM word read before it is written reaches the outputs. This is a failing test, and an RTL change that it calls for is allowed after freeze.
+- The clock gates' scan enable pins see about 6 ns of slew, since the flow holds their net constant and never buffers it.
+- Power passed sign-off's check on the routed layout with the specification's 2 mW per SRAM macro, so power and IR drop are estimates.

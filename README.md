@@ -5,7 +5,7 @@ Yacuiba-IOU is the ingress ordering unit of one host port of an AI accelerator's
 
 ![Placed layout](runs/layout_placed.png)
 
-The design is **not signed off**. The flow runs from RTL to GDS and the hand-off views; the table below says what has been measured so far and where.
+The design is **not signed off**. The flow runs from RTL to a routed GDS and the hand-off views, and the routed level has been through the full sign-off once. The table below says what has been measured so far and where.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -14,15 +14,16 @@ The design is **not signed off**. The flow runs from RTL to GDS and the hand-off
 | Acknowledgment to released request | at most 7 cycles | 7 | testbench latency run, sign-off bench stage |
 | Planned size | about 50,000 cells (ceiling 100,000) | 85,880 synthesized | runs: First synthesis and the token width |
 | TOKEN_WIDTH | 6 to 8 | 6 | runs: First synthesis and the token width |
-| Core clock at SS, 0.63 V, 100 C with OCV | 1.176 ns | WNS +0.7 ps at global route, estimated parasitics | runs table, row 7 |
-| Hold at FF | met | WNS +5.0 ps at global route, estimated parasitics | runs table, row 7 |
+| Core clock at SS, 0.63 V, 100 C with OCV | 1.176 ns | WNS -18.9 ps, 9 endpoints, extracted (open) | runs: First sign-off of the routed level |
+| Hold at FF | met | WNS -13.8 ps, 188 endpoints, extracted (open) | runs: First sign-off of the routed level |
 | Outline and starting utilization | 1.5 to 1, 47% | 279.5 x 186.3 um die, 47.0% | runs: First placement |
 | Clock insertion delay at SS | at most 350 ps | 499.2 ps, placement parasitics (open) | make clock-report on the globally routed database |
-| Port registers from the mean clock arrival | within 5% of the period | 91.8 ps at SS before the timing ECO (open) | make clock-report on the globally routed database |
+| Port registers from the mean clock arrival | within 5% of the period | 91.8 ps at SS (open) | make clock-report on the globally routed database |
 | SLVT share | at most 28% | 19.5% of standard cells | make floorplan-report on the globally routed database |
 | Global route overflow | none | 0 | runs table, row 7 |
 | Detailed route | no violation | 4 after 64 passes, M4 spacing at the header SRAMs (open) | runs: Routing |
-| Static IR drop | at most 3% per rail | not yet computed | |
+| DRC and LVS | clean | both pass (DRC on 107 of 532 windows) | runs: First sign-off of the routed level |
+| Static IR drop | at most 3% per rail | not reported yet | |
 
 ## RTL freeze
 
@@ -61,7 +62,7 @@ Each flow stage reruns when the content of its inputs changes. build/ is kept ou
 
 Open items are listed in signoff/pending. The figures above come from the flow of the commit that names them in runs/, on the frozen RTL.
 
-- Closed: the RTL at full size, the testbench (twelve runs, all passing), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree and routing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
-- Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic. The ring run catches the last one only when the core samples STATUS in one particular cycle, which the run sweeps across the two clocks' phase; a change of the ring test's timing could lose it again.
-- Passed on the globally routed netlist of an earlier run, outside a full run: size, structure, crossings, equivalence with the synthesized netlist and with the RTL.
-- Open: the read release rate sits exactly at its limit (see the specification, Open points); clock insertion delay (499 ps against 350); port register arrivals (92 ps from the mean at SS before the ECO's balance); the four M4 spacing violations of the detailed route; and the full `make signoff` run. That run has routed the level (runs: Routing) and was at its timing ECO stage when these figures were written, so there is no final database, GDS, extracted timing, power, IR, DRC or LVS result from it yet. Each check that needs them stands in signoff/pending.
+- Closed: the RTL at full size, the testbench (twelve runs, all passing), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
+- Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic. The ring run catches the last one only when the core samples STATUS in one particular cycle, which the run sweeps across the two clocks' phase, so a change of the ring test's timing could lose it again.
+- Passed on the routed level in the first sign-off run: lock, size, design, bench, coverage, mutants, structure, equivalence, RTL match, crossings, antenna, placement, grid, LVS, DRC (sampled windows), corners, parasitics and power.
+- Open: gate-level simulation from random and all-ones starts, slew at the clock gates' scan enables, setup and hold on the extracted layout, the four M4 spacing violations of the detailed route, port register arrivals (92 ps from the mean at SS, against 58.8), clock insertion delay (499 ps against 350) and the read release rate, which sits exactly at its limit. The timing ECO stage does not route its changes correctly yet and stays out of the final database. Macros, IR drop, the constraint checks and the goals had not reported when the first sign-off run was recorded, and no run is recorded in runs/signoff.csv. Each open check stands in signoff/pending.
