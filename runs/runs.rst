@@ -16,8 +16,8 @@ Every run that decided something, newest last. Timing is at SS with 5% OCV and 3
 8  Detailed route and sign-off      sign-off        -18.9     -44.6     -13.8   0         4 (5)   16,024 um2 (4)
 =  ===============================  ==============  ========  ========  ======  ========  ======  ==================
 
-Hold in run 2 is with ideal clocks, and from run 3 on it is at FF with propagated clocks. DRC in run 5 is the detailed router's count after its first pass. (1) From one global route run by hand on the placed database, outside the flow. (2) Run 3 is the second of the four clock tree trials, after timing repair with placement parasitics; the other three trials are in its record. (3) Standard cells after the clock tree and timing repair (110,926 cells, 16,000 of them hold buffers), taps and fill aside, from the floorplan report on the repaired database. (4) 101,103 cells, 5,891 of them hold buffers from the clock tree stage, from the floorplan report on the globally routed database.
+Hold in run 2 is with ideal clocks, and from run 3 on it is at FF with propagated clocks. DRC in run 5 is the detailed router's count after its first pass. (1) From one global route run by hand on the placed database, outside the flow. (2) Run 3 is the second of the four clock tree trials, after timing repair with placement parasitics; the other three trials are in its record. (3) Standard cells after the clock tree and timing repair (110,926 cells, 16,000 of them hold buffers), taps and fill aside, from the floorplan report on the repaired database. (4) 101,103 cells, 5,891 of them hold buffers from the clock tree stage, from the floorplan report on the globally routed database. (5) The detailed router's own count; sign-off's DRC passed on its 107 sampled windows.
 
-Runs 6 and 7 are one run of ``make signoff`` (commit 17ce049, 8 threads, the detailed router on 12), which started again from the power grid after the supply stack fix (runs, Supply stacks and M8 rules). Before its repair, the global route read -130.1 ps of setup and -42.3 ps of hold; its wire length is 1.57 m. (5) The detailed router's own count; sign-off's DRC passed on its 107 sampled windows.
+Runs 6 and 7 are one run of ``make signoff`` (commit 17ce049, 8 threads, the detailed router on 12), which started again from the power grid after the supply stack fix (runs, Supply stacks and M8 rules). Before its repair, the global route read -130.1 ps of setup and -42.3 ps of hold; its wire length is 1.57 m.
 
 Row 8 is the same run's detailed route, finished without the timing ECO and signed off outside the flow's folder (runs, First sign-off of the routed level); its slack is sign-off's, from extracted parasitics (hold misses at 188 endpoints at FF, -760.7 ps in all).
