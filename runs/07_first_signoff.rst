@@ -38,3 +38,7 @@ Timing ECO
 ----------
 
 The flow's own run went on into its timing ECO stage. On the extracted wires it read setup -18.9 ps and hold -12.1 ps, close to the sign-off figures, put 182 delay buffers ahead of early port registers and 303 hold buffers in, and legalized them. Its global route, started with ``global_route -start_incremental`` on the database read from disk, reported a global adjustment of 0% and ran the extra passes of a full route, so every net got new guides. The detailed route that followed had 2,444,192 violations at 30% of its first pass, after 15 minutes. The ECO was stopped. The stage needs a way to route only the touched nets against the existing wires before it can be used.
+
+The routed layout, drawn from the finished database with ``make picture PICTURE_ROUTES=1``:
+
+.. image:: layout_routed.png

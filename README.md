@@ -3,7 +3,7 @@ Yacuiba-IOU
 
 Yacuiba-IOU is the ingress ordering unit of one host port of an AI accelerator's host memory aperture. It takes four PCIe ingress streams, splits posted writes at the interleave granule, hashes them to 16 L2 slice ports, stamps each piece with a per-slice sequence token and switches it through a 4x16 crossbar. A read or atomic waits in its stream's ordering queue until every earlier write of its stream has been acknowledged. The block is flat, in ASAP7 at 850 MHz, with nine SRAM macros, and a configuration ring on its own 100 MHz clock.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
 The design is **not signed off**. The flow runs from RTL to a routed GDS and the hand-off views, and the routed level has been through the full sign-off once. The table below says what has been measured so far and where.
 
