@@ -34,6 +34,22 @@ Findings
 - **Slew.** The scan enable pins of the clock gates see a slew of about 6 ns: the net that drives them is held at 0 by case analysis in the flow's constraints, so no repair step buffered it.
 - **Slack.** The worst setup path is a clock gate enable, from ``g_stream[3].u_ingress/read_slot[0]`` into ``g_stream[3].u_write_buffer/g_entry[7].u_entry_gate``. The hold misses are mostly ports into the crossbar's acknowledgment registers at FF (``slice08_ack_token[5]`` to ``u_crossbar/ack_token[53]``). Global-route parasitics had shown +0.7 ps and +5.0 ps.
 
+Own checks
+----------
+
+The project's own checks ran on the same finished database and netlist:
+
+================  =========  ==========================================================================
+Check             Verdict    Figure
+================  =========  ==========================================================================
+scan-shift        pass       16 chains, 20,583 flops, in the restitched order, 1,559 cycles in 232 s
+floorplan-report  pass       outline 1.5003, pins on their sides, SLVT 19.5% of 101,103 cells
+rule-report       fail       14,987 clock trunk shapes on M2 to M5 away from a pin; padding, reserved tracks, trunk spacing, signal and supply layers pass
+clock-report      fail       insertion delay 498.1 ps at SS (limit 350); 2,351 drivers without parasitics
+================  =========  ==========================================================================
+
+The router was given M6 and M7 as clock layers, but routed the trunks' branches below them as well, so the trunk rule of the product fails. The clock report's unannotated drivers are the tree's dummy loads (``clkload*``), whose outputs drive no net; the report counts them as a failure of its parasitics, and should leave such drivers out. With extracted wires the port registers lie up to 66.7 ps (ingress inputs) and 64.9 ps (slice requests) from the mean arrival at SS, against 58.8 ps.
+
 Timing ECO
 ----------
 

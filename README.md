@@ -17,9 +17,11 @@ The design is **not signed off**. The flow runs from RTL to a routed GDS and the
 | Core clock at SS, 0.63 V, 100 C with OCV | 1.176 ns | WNS -18.9 ps, 9 endpoints, extracted (open) | runs: First sign-off of the routed level |
 | Hold at FF | met | WNS -13.8 ps, 188 endpoints, extracted (open) | runs: First sign-off of the routed level |
 | Outline and starting utilization | 1.5 to 1, 47% | 279.5 x 186.3 um die, 47.0% | runs: First placement |
-| Clock insertion delay at SS | at most 350 ps | 499.2 ps, placement parasitics (open) | make clock-report on the globally routed database |
-| Port registers from the mean clock arrival | within 5% of the period | 91.8 ps at SS (open) | make clock-report on the globally routed database |
-| SLVT share | at most 28% | 19.5% of standard cells | make floorplan-report on the globally routed database |
+| Clock insertion delay at SS | at most 350 ps | 498.1 ps, extracted (open) | make clock-report on the routed final database |
+| Port registers from the mean clock arrival | within 5% of the period | 66.7 ps at SS, extracted (open) | make clock-report on the routed final database |
+| SLVT share | at most 28% | 19.5% of standard cells | make floorplan-report on the routed final database |
+| Scan shift, 16 chains | every chain shifts | 20,583 flops pass | make scan-shift on the final netlist |
+| Clock trunks on M6 and M7 | every trunk | 14,987 shapes below M6 (open) | make rule-report on the routed final database |
 | Global route overflow | none | 0 | runs table, row 7 |
 | Detailed route | no violation | 4 after 64 passes, M4 spacing at the header SRAMs (open) | runs: Routing |
 | DRC and LVS | clean | both pass (DRC on 107 of 532 windows) | runs: First sign-off of the routed level |
@@ -65,4 +67,4 @@ Open items are listed in signoff/pending. The figures above come from the flow o
 - Closed: the RTL at full size, the testbench (twelve runs, all passing), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
 - Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic. The ring run catches the last one only when the core samples STATUS in one particular cycle, which the run sweeps across the two clocks' phase, so a change of the ring test's timing could lose it again.
 - Passed on the routed level in the first sign-off run: lock, size, design, bench, coverage, mutants, structure, equivalence, RTL match, crossings, antenna, placement, grid, LVS, DRC (sampled windows), corners, parasitics and power.
-- Open: gate-level simulation from random and all-ones starts, slew at the clock gates' scan enables, setup and hold on the extracted layout, the four M4 spacing violations of the detailed route, port register arrivals (92 ps from the mean at SS, against 58.8), clock insertion delay (499 ps against 350) and the read release rate, which sits exactly at its limit. The timing ECO stage does not route its changes correctly yet and stays out of the final database. Macros, IR drop, the constraint checks and the goals had not reported when the first sign-off run was recorded, and no run is recorded in runs/signoff.csv. Each open check stands in signoff/pending.
+- Open: gate-level simulation from random and all-ones starts, slew at the clock gates' scan enables, setup and hold on the extracted layout, the four M4 spacing violations of the detailed route, port register arrivals (66.7 ps from the mean at SS, against 58.8), clock trunks routed below M6, clock insertion delay (498 ps against 350) and the read release rate, which sits exactly at its limit. The timing ECO stage does not route its changes correctly yet and stays out of the final database. Macros, IR drop, the constraint checks and the goals had not reported when the first sign-off run was recorded, and no run is recorded in runs/signoff.csv. Each open check stands in signoff/pending.
