@@ -23,15 +23,20 @@ power                 pass (1)   SRAM power from the specification's 2 mW per ma
 gatesim               fail       6 of 24 items: synthesized and final netlists from random and all-ones starts
 electrical            fail       slew at 190 pins at SS, worst 6.26 ns at the clock gates' SE pins; one output 23.46 fF over 23.04
 slack                 fail       setup -18.9 ps at SS (9 endpoints); hold -13.8 ps at FF (188 endpoints), -1.5 ps at TT (5)
+macros, sdc           pass (1)
+constrained           pass (1)   ``rst_n`` and ``ring_rst_n`` timed by their maximum delay alone
+exceptions            pass (1)
+clocks                fail       port registers 63.0 ps from the mean at SS (333 of 6,159 over 58.8 ps); clock pin slew 204.6 ps at TT at 167 pins (limit 60)
 ====================  =========  ===========================================================================
 
-(1) Each of these failed only on the rule that a pending row under which nothing fails must be removed, since the rows were written before this run. The remaining checks (routing, macros, ir, clocks, sdc, constrained, exceptions, goals, record) had not reported when this record was written.
+(1) Each of these failed only on the rule that a pending row under which nothing fails must be removed, since the rows were written before this run. The remaining checks (routing, ir, goals, levels, faults, record) had not reported when this record was written, 89 minutes into the run.
 
 Findings
 --------
 
 - **Gate-level simulation.** The mixed, granule, errors and core_reset runs fail on the synthesized netlist from some random or all-ones starts, and mixed and granule on the final netlist, for example ``write beat slice 9 stream 3 token 3 ..., expect file has ... token 0`` (granule, all ones) and ``22 snapshots of stream 0 were never used`` (mixed). Every run passes on the RTL and from the other starts. Sign-off's starts fill the registers and the SRAM models alike, so either state that reset does not set or an SRAM word read before it is written reaches the outputs. The cause has not been found.
 - **Slew.** The scan enable pins of the clock gates see a slew of about 6 ns: the net that drives them is held at 0 by case analysis in the flow's constraints, so no repair step buffered it.
+- **Clock pin slew.** 167 register clock pins see up to 204.6 ps at TT, for example ``g_stream[2].u_order_queue/head_hdr[44]``, against the kit's 60 ps; the leaf nets concerned have not been read yet.
 - **Slack.** The worst setup path is a clock gate enable, from ``g_stream[3].u_ingress/read_slot[0]`` into ``g_stream[3].u_write_buffer/g_entry[7].u_entry_gate``. The hold misses are mostly ports into the crossbar's acknowledgment registers at FF (``slice08_ack_token[5]`` to ``u_crossbar/ack_token[53]``). Global-route parasitics had shown +0.7 ps and +5.0 ps.
 
 Own checks

@@ -66,5 +66,5 @@ Open items are listed in signoff/pending. The figures above come from the flow o
 
 - Closed: the RTL at full size, the testbench (twelve runs, all passing), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
 - Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic. The ring run catches the last one only when the core samples STATUS in one particular cycle, which the run sweeps across the two clocks' phase, so a change of the ring test's timing could lose it again.
-- Passed on the routed level in the first sign-off run: lock, size, design, bench, coverage, mutants, structure, equivalence, RTL match, crossings, antenna, placement, grid, LVS, DRC (sampled windows), corners, parasitics and power.
-- Open: gate-level simulation from random and all-ones starts, slew at the clock gates' scan enables, setup and hold on the extracted layout, the four M4 spacing violations of the detailed route, port register arrivals (66.7 ps from the mean at SS, against 58.8), clock trunks routed below M6, clock insertion delay (498 ps against 350) and the read release rate, which sits exactly at its limit. The timing ECO stage does not route its changes correctly yet and stays out of the final database. Macros, IR drop, the constraint checks and the goals had not reported when the first sign-off run was recorded, and no run is recorded in runs/signoff.csv. Each open check stands in signoff/pending.
+- Passed on the routed level in the first sign-off run: lock, size, design, bench, coverage, mutants, structure, equivalence, RTL match, crossings, antenna, placement, macros, grid, LVS, DRC (sampled windows), corners, parasitics, power, and the constraint checks (sdc, constrained, exceptions).
+- Open: gate-level simulation from random and all-ones starts, slew at the clock gates' scan enables and at 167 register clock pins, setup and hold on the extracted layout, the four M4 spacing violations of the detailed route, port register arrivals (63.0 ps from the mean at SS in sign-off, against 58.8), clock trunks routed below M6, clock insertion delay (498 ps against 350) and the read release rate, which sits exactly at its limit. The timing ECO stage does not route its changes correctly yet and stays out of the final database. Routing, IR drop and the goals had not reported when the first sign-off run was written up, and no run is recorded in runs/signoff.csv. Each open check stands in signoff/pending.
