@@ -924,12 +924,27 @@ module yacuiba_iou_tb;
   int    traffic_deadline = 0;
   string traffic_what = "";
 
+  // The monitor's count comes from the last rising edge, so it misses requests queued
+  // after that edge; the count made now misses an acknowledgment that the receivers
+  // have sent and the monitor has not yet taken. Traffic is done when both are zero,
+  // and still are one cycle later.
+  function automatic bit traffic_busy();
+    return work_left > 0 || traffic_left() > 0;
+  endfunction
+
+  task automatic traffic_wait(int until_cycle = 0);
+    do begin
+      @(negedge clk);
+      while (traffic_busy() && (until_cycle == 0 || cycle < until_cycle))
+        @(negedge clk);
+      @(negedge clk);
+    end while (traffic_busy() && (until_cycle == 0 || cycle < until_cycle));
+  endtask
+
   task automatic wait_traffic(int limit, string what);
     traffic_deadline = cycle + limit;
     traffic_what = what;
-    @(negedge clk);
-    while (work_left > 0)
-      @(negedge clk);
+    traffic_wait();
     traffic_deadline = 0;
   endtask
 
@@ -2472,8 +2487,7 @@ module yacuiba_iou_tb;
           else
             push_read(stream, random_address(), $urandom_range(3, 0));
       end
-    while (work_left > 0 && cycle < watchdog_cycles - 12000)
-      @(negedge clk);
+    traffic_wait(watchdog_cycles - 12000);
     stop_holds = 1;
     wait_cycles(120);
     for (int stream = 0; stream < 4; stream++)
