@@ -97,7 +97,7 @@ proc snap_near {value grid} { return [expr {round($value / $grid) * $grid}] }
 
 lassign [macro_size [dict get $snapshot_ram 0]] column_width snapshot_height
 lassign [macro_size [dict get $header_ram 0]] - header_height
-set column_height [expr {$snapshot_height + $header_height}]
+set column_height [expr {$snapshot_height + $macro_stack_gap + $header_height}]
 if {$column_height > $core_height - 2 * $macro_halo} {
   error "the SRAM columns ($column_height um) do not fit the core height ($core_height um)"
 }
@@ -107,7 +107,10 @@ if {$column_height > $core_height - 2 * $macro_halo} {
 set x_grid 0.432
 set y_grid 0.048
 set header_y [snap_near [expr {$core_bottom + ($core_height - $column_height) / 2.0}] $y_grid]
-set snapshot_y [expr {$header_y + $header_height}]
+# The snapshot SRAM's lowest pin (rd_out[0], M4) lies 0.048 um above its edge, and the header
+# SRAM's M4 obstruction, wide metal, needs 0.072 um to it: abutted, the router's checker marked
+# that pin in every column. The gap puts it 0.144 um away and is too narrow for a wire.
+set snapshot_y [expr {$header_y + $header_height + $macro_stack_gap}]
 set column_x(3) [snap_down [expr {$core_right - $field_east_margin - $column_width}] $x_grid]
 set column_x(2) [snap_down [expr {$column_x(3) - $macro_channel - $column_width}] $x_grid]
 set column_x(1) [snap_down [expr {$column_x(2) - $column_width}] $x_grid]

@@ -4,7 +4,7 @@ if {![grt::have_routes]} { error "5_1_grt.odb holds no global route" }
 
 # DETAILED ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
+detailed_route -droute_end_iter 24 -or_seed 1 -verbose 1 \
   -output_drc $build_dir/reports/5_2_route_drc.rpt
 
 # FILL

@@ -15,6 +15,7 @@ set aspect_ratio 1.5                    ;# die width over die height
 set core_margin 1.08                    ;# die edge to core edge, four rows
 set macro_halo 2.0                      ;# rows cut around every macro
 set macro_channel 14.0                  ;# channels A and B between facing SRAM columns
+set macro_stack_gap 0.096                ;# header SRAM top to snapshot SRAM bottom, two M4 tracks
 set field_east_margin 10.0              ;# east band for the ring, reset and scan logic
 set operand_gap 4.32                    ;# operand SRAM to column 0, back to back
 set tap_distance 25
