@@ -109,8 +109,31 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# The new shift nets are checked for slew, capacitance and fanout with the rest.
+
+# WIDE CLOCK LEAVES
+# The tree is built on the trunk layers' resistance, but its leaf nets are routed on M2 to M4:
+# on the first sign-off's extraction 167 register clock pins saw up to 205 ps of slew at TT
+# (limit 60), all on wide leaves of the order queues' gated clocks. Leaves are judged here on the
+# platform's own clock wire estimate (51 ohm/um), and cut where they are over.
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+source flow/clock_leaf_split.tcl
+lassign [leaf_split_run {estimate_parasitics -placement}] split_buffers split_leaves split_lines
+puts "clock leaf split: $split_buffers buffers on $split_leaves leaves"
+foreach line $split_lines { puts "  $line" }
+set_wire_rc -clock -layer [lindex $trunk_layers 0]
+estimate_parasitics -placement
+
+# PORT REGISTER BALANCE
+source flow/port_balance.tcl
+
+# ELECTRICAL REPAIR
+# The new shift nets are checked for slew, capacitance and fanout with the rest. The flow holds
+# test_mode at 0, so its net to the clock gates' SE pins looked constant and was never buffered
+# (6.3 ns of slew at SS on the first sign-off): the case analysis is lifted for this repair.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_clock_nets
 pad_wide_cells
 detailed_placement

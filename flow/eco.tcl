@@ -34,6 +34,22 @@ foreach inst [[block] getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# The flow holds test_mode at 0, so no stage buffered its net to the clock gates' SE pins
+# (6.3 ns of slew at SS on the first sign-off). With the case analysis lifted in this session
+# only, the electrical repair sees that net as well.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+puts $report [slack_line "after the electrical repair"]
+
+# Wide clock leaves are cut, and early port register leaves get a delay buffer.
+# The cut nets keep their extracted parasitics while their new halves have none, so one round.
+source flow/clock_leaf_split.tcl
+set leaf_split_rounds 1
+lassign [leaf_split_run] split_buffers split_leaves split_lines
+puts $report "clock leaf split: $split_buffers buffers on $split_leaves leaves"
+foreach line $split_lines { puts $report "  $line" }
 source flow/port_balance.tcl
 puts $report $port_balance_summary
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -85,6 +101,19 @@ foreach name [dict keys $before] {
 }
 puts $report "cells new, resized or moved: $changed_cells; removed: $removed; nets routed again: [dict size $touched] ($cleared had wires)"
 global_route -end_incremental
+
+# The detailed router takes every net that has a guide as a net to route, and an existing wire
+# as an obstacle of its own net: with the guides of all nets left in, it routed every net again
+# over its old wire (2.4 million violations 30% into its first pass). Only the nets routed again
+# keep their guides, so the router takes up those alone.
+set unguided 0
+foreach net [[block] getNets] {
+  if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr unguided
+  }
+}
+puts $report "guides kept on [expr {[llength [[block] getNets]] - $unguided}] nets, cleared on $unguided routed nets"
 
 # DETAILED ROUTE AND FILL
 # The main route left its last few violations from its eighth pass on, so the ECO's route stops
