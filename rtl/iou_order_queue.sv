@@ -266,7 +266,11 @@ module iou_order_queue #(
   assign incoming_hdr = refill_pending ? header_read_data : event_hdr;
   assign incoming_slice = refill_pending ? refill_slice : event_slice;
   assign incoming_atomic = incoming_hdr[2:0] != OP_READ;
-  assign incoming_double = incoming_atomic & incoming_hdr[4];
+  // A compare-and-swap (length 1) has two beats unless its first beat already ends the request.
+  // The ingress ends a request at the beat with last set, so a second beat held through a core
+  // reset comes back as a request of one beat; counted as two, it would wait for a second
+  // operand, which only the stream's next atomic could supply.
+  assign incoming_double = incoming_atomic & incoming_hdr[4] & !incoming_hdr[3];
 
   // A snapshot is reached unless it lies in the window (ack, issue] of writes not yet
   // acknowledged. A lapped snapshot may read as not reached here, and its flag is then set
