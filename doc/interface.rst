@@ -199,7 +199,7 @@ Core reset (``rst_n``) alone:
 
 - clears every queue, counter and credit, the configuration registers (to the reset values below) and ``ERROR``;
 - from the moment it is asserted, ``ingressK_ready``, ``sliceNN_req_valid`` and ``sliceNN_req_link_up`` are low, and acknowledgments and credits are ignored;
-- a beat held on an ingress port through the reset is taken after it as the first beat of a new request, which its own ``last`` bit ends; the part of its request taken before the reset is lost with the queues;
+- a beat held on an ingress port through the reset is taken after it as the first beat of a new request, which ends at the first beat from the held one on that has ``last`` set. The part of the old request taken before the reset is lost with the queues, so a compare-and-swap cut by the reset can reach its slice as its second beat alone;
 - after it, every stream stays disabled until it is enabled over the ring, and the links come up 8 cycles after the internal release;
 - a ring access during it is answered with status 2 and does not hang.
 

@@ -771,9 +771,9 @@ module yacuiba_iou_tb;
         add_beat(stream, make_header(op, 1, 6'd0, tag, {address[45:4], 4'h0}), 16'hFFFF, random_data(), plan.gap, 0);
       KIND_COMPARE_SWAP: begin
         add_beat(stream, make_header(OP_COMPARE_SWAP, 0, 6'd1, tag, {address[45:4], 4'h0}), 16'hFFFF, random_data(),
-                 plan.gap, 0);
+                 plan.gap, plan.pause_after == 1);
         add_beat(stream, make_header(OP_COMPARE_SWAP, 1, 6'd1, tag, {address[45:4], 4'h0}), 16'hFFFF, random_data(), 0,
-                 0);
+                 plan.pause_after == 2);
       end
       default:
         add_beat(stream, plan.beat.hdr, plan.beat.be, plan.beat.data, plan.gap, 0);
@@ -813,8 +813,8 @@ module yacuiba_iou_tb;
     push_plan(stream, KIND_ATOMIC, 1, FIXED, address, 1, op, gap);
   endfunction
 
-  function automatic void push_compare_swap(int stream, logic [45:0] address, int gap = 0);
-    push_plan(stream, KIND_COMPARE_SWAP, 1, FIXED, address, 2, 3'd0, gap);
+  function automatic void push_compare_swap(int stream, logic [45:0] address, int gap = 0, int pause_after = 0);
+    push_plan(stream, KIND_COMPARE_SWAP, 1, FIXED, address, 2, 3'd0, gap, pause_after);
   endfunction
 
   // Batches of requests to one slice, or to random addresses with ANY_SLICE.
@@ -2352,6 +2352,65 @@ module yacuiba_iou_tb;
       push_mixed(stream, 40, 6, 1);
     wait_traffic(8000, "traffic after the core reset");
     check_end_registers();
+    compare_swap_across_reset();
+    check_end_registers();
+  endtask
+
+  // A stream takes the first beat of a compare-and-swap and is disabled with the
+  // second beat on offer, and a second core reset falls while that beat waits.
+  // The held beat must then leave alone with req_last set, and the atomics queued
+  // behind it with their own beats.
+  task automatic compare_swap_across_reset();
+    int stream;
+    int start;
+    int taken;
+    int arrivals;
+    int released;
+    logic [63:0] held;
+    stream = $urandom_range(3, 0);
+
+    // first beat taken, second on offer to a disabled stream
+    push_compare_swap(stream, slice_address($urandom_range(15, 0)), 0, 1);
+    start = cycle;
+    while (!paused[stream] && cycle - start < 200)
+      @(negedge clk);
+    if (!paused[stream])
+      fail($sformatf("stream %0d did not take the first compare-and-swap beat", stream));
+    set_enable(4'hF & ~(4'h1 << stream));
+    taken = accepted[stream];
+    held = stimulus[stream][0].beat.hdr;
+    paused[stream] = 0;
+    wait_cycles(6);
+
+    // assert with the beat held
+    @(negedge clk);
+    #(period_ns / 4.0);
+    if (!ingress_valid[stream] || ingress_ready[stream] || ingress_hdr[stream] !== held || !header_last(held) ||
+        accepted[stream] != taken)
+      fail($sformatf("stream %0d is not holding the second compare-and-swap beat at the reset", stream));
+    rst_n = 0;
+    model_flush();
+    #(period_ns / 8.0);
+    check_reset_outputs("second core reset");
+    for (int index = 0; index < 4; index++)
+      enable_view[index] = 0;
+    arrivals = ordered_arrivals[stream].size();
+    push_compare_swap(stream, slice_address($urandom_range(15, 0)));
+    push_atomic(stream, OP_FETCH_ADD, slice_address($urandom_range(15, 0)));
+    wait_cycles(10);
+
+    @(negedge clk);
+    #(period_ns / 4.0);
+    released = cycle;
+    rst_n = 1;
+    wait_link(released, "second core reset");
+    set_enable(4'hF);
+    wait_traffic(1000, "compare-and-swap beat held through the core reset");
+
+    // the held beat, the compare-and-swap and the fetch-add
+    if (accepted[stream] != taken + 4 || ordered_arrivals[stream].size() != arrivals + 3)
+      fail($sformatf("stream %0d took %0d beats and ended %0d requests after the reset, expected 4 and 3", stream,
+                     accepted[stream] - taken, ordered_arrivals[stream].size() - arrivals));
   endtask
 
   task automatic test_ring_reset();
