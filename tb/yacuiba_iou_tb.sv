@@ -2352,22 +2352,22 @@ module yacuiba_iou_tb;
       push_mixed(stream, 40, 6, 1);
     wait_traffic(8000, "traffic after the core reset");
     check_end_registers();
-    compare_swap_across_reset();
-    check_end_registers();
+    for (int stream = 0; stream < 4; stream++) begin
+      compare_swap_across_reset(stream);
+      check_end_registers();
+    end
   endtask
 
   // A stream takes the first beat of a compare-and-swap and is disabled with the
-  // second beat on offer, and a second core reset falls while that beat waits.
+  // second beat on offer, and another core reset falls while that beat waits.
   // The held beat must then leave alone with req_last set, and the atomics queued
   // behind it with their own beats.
-  task automatic compare_swap_across_reset();
-    int stream;
+  task automatic compare_swap_across_reset(int stream);
     int start;
     int taken;
     int arrivals;
     int released;
     logic [63:0] held;
-    stream = $urandom_range(3, 0);
 
     // first beat taken, second on offer to a disabled stream
     push_compare_swap(stream, slice_address($urandom_range(15, 0)), 0, 1);
