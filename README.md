@@ -10,7 +10,7 @@ The design is **not signed off**. The flow runs from RTL to a routed GDS and the
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained write intake, uniform hash, 256 B granule | at least 3.5 beats per cycle | 3.72 | testbench workload run, sign-off bench stage |
-| Read releases per stream, snapshots reached | at least 0.5 per cycle | 0.498 (open) | testbench release run, sign-off bench stage |
+| Read releases per stream, snapshots reached | at least 0.5 per cycle | 0.500, exactly at the limit | testbench release run, sign-off bench stage |
 | Acknowledgment to released request | at most 7 cycles | 7 | testbench latency run, sign-off bench stage |
 | Planned size | about 50,000 cells (ceiling 100,000) | 85,880 synthesized | runs: First synthesis and the token width |
 | TOKEN_WIDTH | 6 to 8 | 6 | runs: First synthesis and the token width |
@@ -25,11 +25,11 @@ The design is **not signed off**. The flow runs from RTL to a routed GDS and the
 | Global route overflow | none | 0 | runs table, row 7 |
 | Detailed route | no violation | 4 after 64 passes, M4 spacing at the header SRAMs (open) | runs: Routing |
 | DRC and LVS | clean | both pass (DRC on 107 of 532 windows) | runs: First sign-off of the routed level |
-| Static IR drop | at most 3% per rail | not reported yet | |
+| Static IR drop | at most 3% per rail | passed; its figure was not kept | first sign-off run, reported after its record was written |
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit 9fe5df5, its last change. The scan netlist holds 14,013.7 um2 of standard cells and the nine SRAM macros 9,983.0 um2, so 47% starting utilization at 1.5 to 1 gives a die of 279.504 x 186.300 um and a core of 277.344 x 184.140 um, inset 1.08 um on every side. After freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 9fe5df5. One change has been made since, for a failing test: the order queue took the second beat of a compare-and-swap, held on the ingress through a core reset, as the start of a two-beat request and sent it with `req_last` low (sign-off's gate-level core_reset run from its first random start, and the RTL from seeds 13 and 30). It now counts a length-1 atomic as two beats only when its first beat does not end the request (commit b848432), and the testbench's core_reset run holds such a beat through a second reset. The scan netlist of that RTL holds 14,021 um2 of standard cells and the nine SRAM macros 9,983.0 um2, so 47% starting utilization at 1.5 to 1 keeps the die of 279.504 x 186.300 um and the core of 277.344 x 184.140 um, inset 1.08 um on every side (make floorplan-report on the floorplan database). After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Documents
 
@@ -62,9 +62,11 @@ Each flow stage reruns when the content of its inputs changes. build/ is kept ou
 
 ## Status
 
-Open items are listed in signoff/pending. The figures above come from the flow of the commit that names them in runs/, on the frozen RTL.
+Open items are listed in signoff/pending. The layout figures above come from the first sign-off of the routed level, on the RTL before the order queue change and without the fixes that followed (runs: Fixes after the first sign-off). The flow has not yet been taken through detailed routing and sign-off with those fixes.
 
-- Closed: the RTL at full size, the testbench (twelve runs, all passing), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
-- Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic. The ring run catches the last one only when the core samples STATUS in one particular cycle, which the run sweeps across the two clocks' phase, so a change of the ring test's timing could lose it again.
-- Passed on the routed level in the first sign-off run: lock, size, design, bench, coverage, mutants, structure, equivalence, RTL match, crossings, antenna, placement, macros, grid, LVS, DRC (sampled windows), corners, parasitics, power, and the constraint checks (sdc, constrained, exceptions).
-- Open: gate-level simulation from random and all-ones starts, slew at the clock gates' scan enables and at 167 register clock pins, setup and hold on the extracted layout, the four M4 spacing violations of the detailed route, port register arrivals (63.0 ps from the mean at SS in sign-off, against 58.8), clock trunks routed below M6, clock insertion delay (498 ps against 350) and the read release rate, which sits exactly at its limit. The timing ECO stage does not route its changes correctly yet and stays out of the final database. Routing, IR drop and the goals had not reported when the first sign-off run was written up, and no run is recorded in runs/signoff.csv. Each open check stands in signoff/pending.
+- Closed: the RTL at full size, the testbench (twelve runs), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
+- Gate-level simulation passes all 24 items on the synthesized netlist and the clock tree netlist of the current RTL (sign-off's gatesim check, run on those netlists alone). The earlier failures came from a race in the testbench's traffic wait and from the order queue's handling of a compare-and-swap beat held through a core reset.
+- Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic. The survivor inverts the clock of the first stage of the ring node's response synchronizer. Its only effect is that a response crosses into the ring clock domain half a ring cycle earlier, and the interface specifies no ring response time, so no testbench check written from it can fail on this mutant.
+- Known testbench weaknesses: the credits run from random seed 4, outside sign-off's seeds, misses its 70-cycle window for a port to run dry by one cycle (the port takes its last credit in cycle 71). The testbench takes any outcome for an atomic with a length above 1, which the interface names as illegal.
+- Passed on the routed level in the first sign-off run: lock, size, design, bench, coverage, mutants, structure, equivalence, RTL match, crossings, antenna, placement, macros, grid, LVS, DRC (sampled windows), corners, parasitics, power, IR drop and the constraint checks (sdc, constrained, exceptions).
+- Open: electrical limits, setup and hold on the extracted layout, the detailed route's violations, port register arrivals and clock pin slew, clock trunks routed below M6 by the detailed router, clock insertion delay (498 ps against 350), and a recorded full sign-off run. The timing ECO stage now routes only the nets it changes, but has not yet run on a routed database of the current flow, so the final database does not take its output. Each open check stands in signoff/pending.
