@@ -60,15 +60,56 @@ if {[catch {
   verdict parasitics 0 "parasitics could not be loaded: $message"
   report_close
 }
+# A driver whose output drives nothing has no wire and so no parasitics: the tree's dummy loads
+# (clkload*) are such cells. Those are counted apart; any other driver without parasitics fails.
+proc driver_loads {name} {
+  if {[string first / $name] < 0} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "driver $name is not in the database" }
+    set net [$bterm getNet]
+    return [expr {$net eq "NULL" ? 0 : [$net getITermCount]}]
+  }
+  set inst_name [file dirname $name]
+  set inst [[block] findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [[block] findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { error "driver $name is not in the database" }
+  set iterm [$inst findITerm [file tail $name]]
+  if {$iterm eq "NULL"} { error "driver $name has no such pin in the database" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set loads [llength [$net getBTerms]]
+  foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+  return $loads
+}
 if {$annotated} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> missing] || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  set lines [split $text \n]
+  set first [lsearch -regexp $lines {^Found \d+ unannotated drivers}]
+  set second [lsearch -regexp $lines {^Found \d+ partially unannotated drivers}]
+  if {$first < 0 || $second < $first} {
     verdict parasitics 0 "unreadable annotation report: [string range [string trim $text] 0 200]"
   } else {
-    verdict parasitics [expr {!$missing && !$partial}] "$source, drivers without parasitics: $missing, partly annotated: $partial"
-    examples [lmap line [split $text \n] { if {![string match " *" $line]} continue; string trim $line }] 5
+    regexp {^Found (\d+)} [lindex $lines $first] -> missing
+    regexp {^Found (\d+)} [lindex $lines $second] -> partial
+    set listed [lmap line [lrange $lines [expr {$first + 1}] [expr {$second - 1}]] {
+      if {[string trim $line] eq ""} continue
+      lindex [regexp -inline {\S+} $line] 0
+    }]
+    if {[llength $listed] != $missing} {
+      verdict parasitics 0 "annotation report lists [llength $listed] unannotated drivers and counts $missing"
+    } elseif {[catch {
+      set loaded [lmap name $listed { if {![driver_loads $name]} continue; set name }]
+    } message]} {
+      verdict parasitics 0 "unannotated drivers could not be looked up: $message"
+    } else {
+      verdict parasitics [expr {![llength $loaded] && !$partial}] \
+        "$source, drivers with loads but without parasitics: [llength $loaded], partly annotated: $partial"
+      figure "drivers without loads, hence without wires: [expr {$missing - [llength $loaded]}]"
+      examples $loaded 5
+      examples [lmap line [lrange $lines [expr {$second + 1}] end] { if {![string match " *" $line]} continue; string trim $line }] 5
+    }
   }
 } else {
   figure $source
