@@ -6,9 +6,16 @@ Each finding of the first sign-off (runs, First sign-off of the routed level) wa
 Gate-level simulation
 ---------------------
 
-The failing gate-level runs had one cause in the bench, not in the design. The bench's traffic wait read ``work_left``, a count of outstanding work that the monitor updates at each rising edge. A wait begun after new requests had been queued, but before the next edge, saw the count from before them and ended at once; the test then checked its results too early (``22 snapshots of stream 0 were never used``, ``expect file has ... token 0``). Which edge a wait began on depended on the start state and the random stream, so the failures came only from some starts, and only at gate level, where the delta-cycle order differs from the RTL's.
+Two causes lay behind the failing gate-level runs, one in the bench and one in the design. The bench's traffic wait read ``work_left``, a count of outstanding work that the monitor updates at each rising edge. A wait begun after new requests had been queued, but before the next edge, saw the count from before them and ended at once; the test then checked its results too early (``22 snapshots of stream 0 were never used``, ``expect file has ... token 0``). Which edge a wait began on depended on the start state and the random stream, so the failures came only from some starts, and only at gate level, where the delta-cycle order differs from the RTL's.
 
-The bench now waits on ``traffic_busy()``, which needs both ``work_left`` and a count of the queued traffic made at the moment of asking to be zero, and again one cycle later (commit 6151d21). The RTL was not changed. All twelve runs passed on the RTL under Verilator with ``--x-initial unique`` from three random starts, all ones and all zeros. The gate-level runs are judged again by sign-off's gatesim check on the new netlists.
+The bench now waits on ``traffic_busy()``, which needs both ``work_left`` and a count of the queued traffic made at the moment of asking to be zero, and again one cycle later (commit 6151d21). The RTL was not changed. All twelve runs passed on the RTL under Verilator with ``--x-initial unique`` from three random starts, all ones and all zeros. The second cause showed once the first was fixed. Sign-off's gatesim check, run alone on the synthesized netlist and the floorplan netlist of that commit, passed 23 of 24 items. The core_reset run failed from the first random start on the synthesized netlist, at the release of its core reset:
+
+::
+
+  BENCH FAIL core_reset at cycle 2090: read or atomic beat out of stream order or altered: slice 14 stream 3
+  token 0 last 0 hdr 36b033a61b810c1c ..., next expected slice 14 stream 3 token 0 last 1 hdr 36b033a61 ...
+
+The same run failed on the RTL from seeds 13 and 30 of 40, with random, zero or one starts alike, so the failure follows the traffic, not the start state. The beat was the second beat of a compare-and-swap, held on the ingress through the reset after its first beat had been taken. The ingress took it after the reset as a new request and ended that request at its ``last`` bit, but the order queue counted a length-1 atomic as two beats from its length field alone, sent the beat with ``req_last`` low and waited for a second operand. The order queue now counts two beats only when the first beat does not end the request (commit b848432), and the interface says how a beat held through a core reset is taken. core_reset passes on the RTL from seeds 1 to 40, and all twelve runs from seeds 1 to 12, but for credits from seed 4 (see the README's known weaknesses). The core_reset run now holds such a beat through a further reset on each of the four streams, and fails on the earlier order queue from every seed tried (1 to 6). On the changed RTL, gatesim passed all 24 items on the synthesized netlist and on the clock tree netlist.
 
 M4 spacing at the header SRAMs
 ------------------------------
@@ -34,14 +41,14 @@ Trial on the earlier RTL
 
 The flow ran once with these fixes on the RTL before the order queue change (commit 687ee7e, 12 threads) as far as the global route, and was then stopped for the run on the changed RTL. At the clock tree stage the leaf split put 34 buffers on 32 leaves, on the platform's clock wire estimate, and left none over 50 ps at SS. The worst were the gated clocks of stream 2's order queue (215.5 ps on a 13-sink leaf before the split). The port balance found one early leaf, and ``repair_design`` with ``test_mode`` free fixed 18 slew and 9 capacitance violations with 89 buffers.
 
-==========================  ============  ===========
-Step                        Setup (ps)    Hold (ps)
-==========================  ============  ===========
-Clock tree, before repair   -132.9        -87.5
-Clock tree, after repair    +1.6          +10.0
-Global route, before repair -119.5        -22.9
-Global route, after repair  -13.0         +3.4
-==========================  ============  ===========
+===========================  ==========  =========
+Step                         Setup (ps)  Hold (ps)
+===========================  ==========  =========
+Clock tree, before repair    -132.9      -87.5
+Clock tree, after repair     +1.6        +10.0
+Global route, before repair  -119.5      -22.9
+Global route, after repair   -13.0       +3.4
+===========================  ==========  =========
 
 The global route had no overflow, with 1.57 m of wire. Setup after its repair was 13 ps worse than the run before these fixes (+0.7 ps), which is not yet explained.
 

@@ -3,9 +3,9 @@ Runs
 
 Every run that decided something, newest last. Timing is at SS with 5% OCV and 35 ps of setup uncertainty. A dash means the run did not reach the stage that gives the figure.
 
-=  ===============================  ==============  ========  ========  ======  ========  ======  ==================
+== ===============================  ==============  ========  ========  ======  ========  ======  ==================
 #  Run                              Stage reached   WNS (ps)  TNS (ps)  Hold    Overflow  DRC     Standard-cell area
-=  ===============================  ==============  ========  ========  ======  ========  ======  ==================
+== ===============================  ==============  ========  ========  ======  ========  ======  ==================
 1  First synthesis and token width  synthesis       \-        \-        \-      \-        \-      12,335 um2 (W = 6)
 2  First placement                  placement       -43.8     -329.2    +10.9   0 (1)     \-      14,717 um2
 3  Clock tree, kept tree (2)        clock tree      +1.8      0.0       -65.9   \-        \-      16,731 um2 (3)
@@ -14,10 +14,14 @@ Every run that decided something, newest last. Timing is at SS with 5% OCV and 3
 6  Scan restitch, clock tree        clock tree      +1.1      0.0       +10.0   \-        \-      \-
 7  Global route with repair         global route    +0.7      0.0       +5.0    0         \-      16,024 um2 (4)
 8  Detailed route and sign-off      sign-off        -18.9     -44.6     -13.8   0         4 (5)   16,024 um2 (4)
-=  ===============================  ==============  ========  ========  ======  ========  ======  ==================
+9  Trial, earlier RTL (6)           global route    -13.0     -23.6     +3.4    0         \-      \-
+10 Changed RTL                      global route    0.0       0.0       +0.3    0         \-      16,315 um2 (7)
+== ===============================  ==============  ========  ========  ======  ========  ======  ==================
 
 Hold in run 2 is with ideal clocks, and from run 3 on it is at FF with propagated clocks. DRC in run 5 is the detailed router's count after its first pass. (1) From one global route run by hand on the placed database, outside the flow. (2) Run 3 is the second of the four clock tree trials, after timing repair with placement parasitics; the other three trials are in its record. (3) Standard cells after the clock tree and timing repair (110,926 cells, 16,000 of them hold buffers), taps and fill aside, from the floorplan report on the repaired database. (4) 101,103 cells, 5,891 of them hold buffers from the clock tree stage, from the floorplan report on the globally routed database. (5) The detailed router's own count; sign-off's DRC passed on its 107 sampled windows.
 
 Runs 6 and 7 are one run of ``make signoff`` (commit 17ce049, 8 threads, the detailed router on 12), which started again from the power grid after the supply stack fix (runs, Supply stacks and M8 rules). Before its repair, the global route read -130.1 ps of setup and -42.3 ps of hold; its wire length is 1.57 m.
 
 Row 8 is the same run's detailed route, finished without the timing ECO and signed off outside the flow's folder (runs, First sign-off of the routed level); its slack is sign-off's, from extracted parasitics (hold misses at 188 endpoints at FF, -760.7 ps in all).
+
+Row 9 is the flow with the clock tree fixes of commit 687ee7e on the RTL before the order queue change, stopped after its global route (runs, Fixes after the first sign-off). (6) 12 threads, figures from the global route's repair on its own parasitics. Row 10 is the same flow on the changed RTL (commit b848432, runs, Clock tree and global route on the changed RTL). (7) 108,710 cells, about 13,800 of them hold buffers, from the floorplan report on the globally routed database.

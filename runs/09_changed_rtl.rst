@@ -1,0 +1,48 @@
+Clock tree and global route on the changed RTL
+==============================================
+
+The flow ran from synthesis on the RTL with the order queue change (commit b848432, ``make route NUM_CORES=12``) with the clock tree fixes of the previous record. The scan netlist was 14,021 um2 of standard cells, 47.00% of the core with the macros. The detailed route was still running when this record was written.
+
+Clock tree
+----------
+
+The leaf split put 46 buffers on 41 leaves and left one leaf over 50 ps at SS, on the platform's clock wire estimate. The worst leaves were again gated clocks of stream 2's order queue (152.3 ps on 18 sinks before the split). ``repair_design`` with ``test_mode`` free fixed 18 slew and 8 capacitance violations with 84 buffers.
+
+Unlike the trial, the port balance found 179 early port register leaves, and in three rounds put in 269 delay buffers, leaving 4 leaves early of the window:
+
+::
+
+  port balance round 1: mean 415.7 ps at SS and 272.0 ps at FF, 179 early leaves, 0 late arrivals
+  port balance round 3: mean 418.3 ps at SS and 273.6 ps at FF, 4 early leaves, 0 late arrivals
+  port balance: 269 delay buffers; last round mean 418.3 ps at SS, 4 early leaves, 0 late arrivals (window 41.2 ps)
+
+Hold then missed at 4,021 endpoints at FF, 5,039 as counted by the repair. Grouped by endpoint, on placement parasitics before the repair:
+
+=========  ===========================  ==========================
+Endpoints  Path                         Unit
+=========  ===========================  ==========================
+2,500      input port to register       ingress
+468        register to register         order queues
+548        register to SRAM write data  order queues, atomic store
+270        scan shift (SI)              all
+114        input port to register       crossbar
+121        other
+=========  ===========================  ==========================
+
+Most of the misses are the ingress input registers, whose leaves the port balance had just made later, while their input budgets keep a minimum delay of zero from the mean arrival. The repair put in 10,008 hold buffers, against 5,227 in the trial, and the global route's repair 3,791 more.
+
+===========================  ==========  =========
+Step                         Setup (ps)  Hold (ps)
+===========================  ==========  =========
+Clock tree, before repair    -94.2       -117.5
+Clock tree, after repair     +1.3        +10.0
+Global route, before repair  -147.7      -64.4
+Global route, after repair   0.0         +0.3
+===========================  ==========  =========
+
+Global route
+------------
+
+The global route had no overflow, with 1.57 m of wire, and 828 nets took the trunk rule. The globally routed database holds 108,710 standard cells of 16,315 um2 (51.49% of the core with the macros), against 101,103 cells in the first routed run, and its SLVT share is 18.35%.
+
+What is open: the hold buffers that follow the port balance cost about 7,600 cells. A port balance that weighs hold at FF as well as the spread at SS, or input budgets whose minimum follows the registers' own arrival, would avoid most of them. Neither has been tried. The detailed route, the ECO on its database and the sign-off of this run had not finished when this record was written.
