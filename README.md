@@ -62,7 +62,7 @@ Each flow stage reruns when the content of its inputs changes. build/ is kept ou
 
 ## Status
 
-Open items are listed in signoff/pending. The layout figures above come from the first sign-off of the routed level, on the RTL before the order queue change and without the fixes that followed (runs: Fixes after the first sign-off). The flow has not yet been taken through detailed routing and sign-off with those fixes.
+Open items are listed in signoff/pending. The layout figures above come from the first sign-off of the routed level, on the RTL before the order queue change and without the fixes that followed (runs: Fixes after the first sign-off). The flow with those fixes, on the current RTL, has reached the global route with no overflow and with setup and hold met on its parasitics (runs: Clock tree and global route on the changed RTL); its detailed route, ECO and sign-off are still to come.
 
 - Closed: the RTL at full size, the testbench (twelve runs), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
 - Gate-level simulation passes all 24 items on the synthesized netlist and the clock tree netlist of the current RTL (sign-off's gatesim check, run on those netlists alone). The earlier failures came from a race in the testbench's traffic wait and from the order queue's handling of a compare-and-swap beat held through a core reset.
