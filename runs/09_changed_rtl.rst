@@ -29,7 +29,7 @@ Endpoints  Path                         Unit
 121        other
 =========  ===========================  ==========================
 
-Most of the misses are the ingress input registers, whose leaves the port balance had just made later, while their input budgets keep a minimum delay of zero from the mean arrival. The repair put in 10,008 hold buffers, against 5,227 in the trial, and the global route's repair 3,791 more.
+Most of the misses are paths from the ingress input ports, whose budgets keep a minimum input delay of zero. The repair put in 10,008 hold buffers, against 5,227 in the trial, and the global route's repair 3,791 more. The trial's hold before repair was also far off (-87.5 ps, -58.9 ns in all, against -117.5 ps and -78.6 ns here), so the port balance's delay buffers explain at most part of the difference. The misses of the trial were not grouped, so the share of each cause is not known.
 
 ===========================  ==========  =========
 Step                         Setup (ps)  Hold (ps)
@@ -45,4 +45,4 @@ Global route
 
 The global route had no overflow, with 1.57 m of wire, and 828 nets took the trunk rule. The globally routed database holds 108,710 standard cells of 16,315 um2 (51.49% of the core with the macros), against 101,103 cells in the first routed run, and its SLVT share is 18.35%.
 
-What is open: the hold buffers that follow the port balance cost about 7,600 cells. A port balance that weighs hold at FF as well as the spread at SS, or input budgets whose minimum follows the registers' own arrival, would avoid most of them. Neither has been tried. The detailed route, the ECO on its database and the sign-off of this run had not finished when this record was written.
+What is open: the hold buffers cost about 13,800 cells, 7,600 more than in the first routed run. Their cause has to be found on the clock tree database, starting with the ingress input registers' clock arrivals at FF against the port budgets' reference. The port balance could also weigh hold at FF as well as the spread at SS. Neither has been tried. The detailed route, the ECO on its database and the sign-off of this run had not finished when this record was written.
