@@ -45,4 +45,4 @@ Global route
 
 The global route had no overflow, with 1.57 m of wire, and 828 nets took the trunk rule. The globally routed database holds 108,710 standard cells of 16,315 um2 (51.49% of the core with the macros), against 101,103 cells in the first routed run, and its SLVT share is 18.35%.
 
-What is open: the hold buffers cost about 13,800 cells, 7,600 more than in the first routed run. Their cause has to be found on the clock tree database, starting with the ingress input registers' clock arrivals at FF against the port budgets' reference. The port balance could also weigh hold at FF as well as the spread at SS. Neither has been tried. The detailed route, the ECO on its database and the sign-off of this run had not finished when this record was written.
+What is open: the hold buffers number about 13,800, against 5,891 in the first routed run. Their cause has to be found on the clock tree database, starting with the ingress input registers' clock arrivals at FF against the port budgets' reference. The port balance could also weigh hold at FF as well as the spread at SS. Neither has been tried. The detailed route, the ECO on its database and the sign-off of this run had not finished when this record was written.
