@@ -137,11 +137,11 @@ $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_detail.tcl,5_2_route,$(ROUTE_THREADS))
 
-# The timing ECO repairs on extracted parasitics and is meant to route again only what it
-# touched. Its global route still makes new guides for every net (runs, First sign-off of the
-# routed level), so the final database does not take its output yet.
+# The timing ECO repairs on extracted parasitics and routes again only the nets it touched. It
+# has not yet run on a routed database of this flow, so the final database does not take its
+# output yet.
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_balance.tcl $(COMMON) $(FLOW_SDC))
+	$(call stamp_inputs,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_balance.tcl $(FLOW_DIR)/clock_leaf_split.tcl $(COMMON) $(FLOW_SDC))
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.inputs
 	$(call STAGE,$(FLOW_DIR)/eco.tcl,5_3_eco,$(ROUTE_THREADS))
 
