@@ -5,7 +5,7 @@ Yacuiba-IOU is the ingress ordering unit of one host port of an AI accelerator's
 
 ![Routed layout](runs/layout_routed.png)
 
-The design is **not signed off**. The flow runs from RTL to a routed GDS and the hand-off views, and the routed level has been through the full sign-off once. The table below says what has been measured so far and where.
+The design is **not signed off**. The flow runs from RTL to a routed GDS and the hand-off views, and the routed level has been through the full sign-off once, on the RTL before its one change after freeze. The table below says what has been measured so far and where; its layout figures come from that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
