@@ -29,7 +29,7 @@ Endpoints  Path                         Unit
 121        other
 =========  ===========================  ==========================
 
-Most of the misses are paths from the ingress input ports, whose budgets keep a minimum input delay of zero. The repair put in 10,008 hold buffers, against 5,227 in the trial, and the global route's repair 3,791 more. The trial's hold before repair was also far off (-87.5 ps, -58.9 ns in all, against -117.5 ps and -78.6 ns here), so the port balance's delay buffers explain at most part of the difference. The misses of the trial were not grouped, so the share of each cause is not known.
+Most of the misses are paths from the ingress input ports, whose budgets keep a minimum input delay of zero. The repair put in 10,008 hold buffers, against 5,227 in the trial, and the global route's repair 3,791 more. The trial's hold before repair was also far off (-87.5 ps, -58.9 ns in all, against -117.5 ps and -78.6 ns here). The clock tree stage was run once more on the same placed database without the port balance (3 threads, outside the flow's folder). Hold then missed at 4,345 endpoints, 1,735 of them from the ingress inputs, by -117.5 ps and -76.6 ns in all, so the port balance is not what makes the misses.
 
 ===========================  ==========  =========
 Step                         Setup (ps)  Hold (ps)
@@ -45,4 +45,4 @@ Global route
 
 The global route had no overflow, with 1.57 m of wire, and 828 nets took the trunk rule. The globally routed database holds 108,710 standard cells of 16,315 um2 (51.49% of the core with the macros), against 101,103 cells in the first routed run, and its SLVT share is 18.35%.
 
-What is open: the hold buffers number about 13,800, against 5,891 in the first routed run. One path read on the clock tree database before the repair shows how an input path misses. The budget of ``ingress1_hdr[46]`` is timed from the clock pin of ``g_stream[3].u_ingress/g_slot[1].data[89]``, whose early arrival at FF is 239 ps, and its register ``g_stream[1].u_ingress/g_slot[2].hdr[46]``, behind its slot's clock gate, has a late arrival of 289 ps. The constraints' 5% derates alone part the early and late arrivals of a pin clocked at about 270 ps by some 27 ps. With a minimum input delay of zero, 10 ps of uncertainty, 4 ps of hold time and 16 ps of input path, the path missed by 48.3 ps. With these derates and budgets, nearly every input register needs hold buffers unless its clock arrives well before the budget's reference pin, so the spread of the port registers' arrivals at FF, not only at SS, sets their number. The port balance could also weigh hold at FF as well as the spread at SS. Neither has been tried. The detailed route, the ECO on its database and the sign-off of this run had not finished when this record was written.
+What is open: the hold buffers number about 13,800, against 5,891 in the first routed run. One path read on the clock tree database before the repair shows how an input path misses. The budget of ``ingress1_hdr[46]`` is timed from the clock pin of ``g_stream[3].u_ingress/g_slot[1].data[89]``, whose early arrival at FF is 239 ps, and its register ``g_stream[1].u_ingress/g_slot[2].hdr[46]``, behind its slot's clock gate, has a late arrival of 289 ps. The constraints' 5% derates alone part the early and late arrivals of a pin clocked at about 270 ps by some 27 ps. With a minimum input delay of zero, 10 ps of uncertainty, 4 ps of hold time and 16 ps of input path, the path missed by 48.3 ps. With these derates and budgets, nearly every input register needs hold buffers unless its clock arrives well before the budget's reference pin, so the spread of the port registers' arrivals at FF, not only at SS, sets their number. How much of the difference from the first routed run comes from the placement of the changed netlist has not been measured. The detailed route, the ECO on its database and the sign-off of this run had not finished when this record was written.
