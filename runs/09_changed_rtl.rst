@@ -1,7 +1,7 @@
 Clock tree and global route on the changed RTL
 ==============================================
 
-The flow ran from synthesis on the RTL with the order queue change (commit b848432, ``make route NUM_CORES=12``) with the clock tree fixes of the previous record. The scan netlist was 14,021 um2 of standard cells, 47.00% of the core with the macros. The detailed route was still running when this record was written.
+The flow ran from synthesis on the RTL with the order queue change (commit b848432, ``make route NUM_CORES=12``) with the clock tree fixes of the previous record. The scan netlist was 14,021 um2 of standard cells, 47.00% of the core with the macros. The detailed route was still running when this record was written; the passes it had finished are below.
 
 Clock tree
 ----------
@@ -44,5 +44,17 @@ Global route
 ------------
 
 The global route had no overflow, with 1.57 m of wire, and 828 nets took the trunk rule. The globally routed database holds 108,710 standard cells of 16,315 um2 (51.49% of the core with the macros), against 101,103 cells in the first routed run, and its SLVT share is 18.35%.
+
+Detailed route
+--------------
+
+The detailed route (12 threads) followed the first routed run pass for pass, with the same mix of M2 end-of-line keep-out, spacing and shorts in its first pass:
+
+=====  ==========  ==========  ============================
+Pass   Violations  Time (min)  First routed run (runs, Routing)
+=====  ==========  ==========  ============================
+0      67,012      47          64,384
+1      17,430      56          17,259
+=====  ==========  ==========  ============================
 
 What is open: the hold buffers number about 13,800, against 5,891 in the first routed run. One path read on the clock tree database before the repair shows how an input path misses. The budget of ``ingress1_hdr[46]`` is timed from the clock pin of ``g_stream[3].u_ingress/g_slot[1].data[89]``, whose early arrival at FF is 239 ps, and its register ``g_stream[1].u_ingress/g_slot[2].hdr[46]``, behind its slot's clock gate, has a late arrival of 289 ps. The constraints' 5% derates alone part the early and late arrivals of a pin clocked at about 270 ps by some 27 ps. With a minimum input delay of zero, 10 ps of uncertainty, 4 ps of hold time and 16 ps of input path, the path missed by 48.3 ps. With these derates and budgets, nearly every input register needs hold buffers unless its clock arrives well before the budget's reference pin, so the spread of the port registers' arrivals at FF, not only at SS, sets their number. How much of the difference from the first routed run comes from the placement of the changed netlist has not been measured. The detailed route, the ECO on its database and the sign-off of this run had not finished when this record was written.
