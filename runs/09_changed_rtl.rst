@@ -57,4 +57,7 @@ Pass   Violations  Time (min)  First routed run (runs, Routing)
 1      17,430      56          17,259
 =====  ==========  ==========  ============================
 
-What is open: the hold buffers number about 13,800, against 5,891 in the first routed run. One path read on the clock tree database before the repair shows how an input path misses. The budget of ``ingress1_hdr[46]`` is timed from the clock pin of ``g_stream[3].u_ingress/g_slot[1].data[89]``, whose early arrival at FF is 239 ps, and its register ``g_stream[1].u_ingress/g_slot[2].hdr[46]``, behind its slot's clock gate, has a late arrival of 289 ps. The constraints' 5% derates alone part the early and late arrivals of a pin clocked at about 270 ps by some 27 ps. With a minimum input delay of zero, 10 ps of uncertainty, 4 ps of hold time and 16 ps of input path, the path missed by 48.3 ps. With these derates and budgets, nearly every input register needs hold buffers unless its clock arrives well before the budget's reference pin, so the spread of the port registers' arrivals at FF, not only at SS, sets their number. How much of the difference from the first routed run comes from the placement of the changed netlist has not been measured. The detailed route, the ECO on its database and the sign-off of this run had not finished when this record was written.
+Open
+----
+
+The hold buffers number about 13,800, against 5,891 in the first routed run. One path read on the clock tree database before the repair shows how an input path misses. The budget of ``ingress1_hdr[46]`` is timed from the clock pin of ``g_stream[3].u_ingress/g_slot[1].data[89]``, whose early arrival at FF is 239 ps, and its register ``g_stream[1].u_ingress/g_slot[2].hdr[46]``, behind its slot's clock gate, has a late arrival of 289 ps. The constraints' 5% derates alone part the early and late arrivals of a pin clocked at about 270 ps by some 27 ps. With a minimum input delay of zero, 10 ps of uncertainty, 4 ps of hold time and 16 ps of input path, the path missed by 48.3 ps. With these derates and budgets, nearly every input register needs hold buffers unless its clock arrives well before the budget's reference pin, so the spread of the port registers' arrivals at FF, not only at SS, sets their number. How much of the difference from the first routed run comes from the placement of the changed netlist has not been measured. The detailed route, the ECO on its database and the sign-off of this run had not finished when this record was written.
