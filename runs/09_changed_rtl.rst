@@ -55,6 +55,7 @@ Pass   Violations  Time (min)  First routed run (runs, Routing)
 =====  ==========  ==========  ============================
 0      67,012      47          64,384
 1      17,430      56          17,259
+2      15,006      42          14,756
 =====  ==========  ==========  ============================
 
 Open
