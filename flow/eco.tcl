@@ -106,20 +106,76 @@ global_route -end_incremental
 # as an obstacle of its own net: with the guides of all nets left in, it routed every net again
 # over its old wire (2.4 million violations 30% into its first pass). Only the nets routed again
 # keep their guides, so the router takes up those alone.
+# The cleared guides are kept aside, so that a net which must be routed again after all gets
+# its guides back.
 set unguided 0
+set saved_guides [dict create]
 foreach net [[block] getNets] {
   if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set saved_guides [$net getId] $guides
     $net clearGuides
     incr unguided
   }
 }
 puts $report "guides kept on [expr {[llength [[block] getNets]] - $unguided}] nets, cleared on $unguided routed nets"
 
+proc reroute_nets {nets} {
+  global saved_guides
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {![dict exists $saved_guides [$net getId]]} continue
+    foreach guide [dict get $saved_guides [$net getId]] {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+  }
+}
+
+# Nets named in a router error: every word of the message that is a pin, a port or a net.
+proc nets_in_message {message} {
+  set nets [dict create]
+  foreach word [split $message " \t\n(),"] {
+    set word [string trimright $word ".:"]
+    if {$word eq ""} continue
+    set net NULL
+    set iterm [[block] findITerm $word]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } elseif {[set bterm [[block] findBTerm $word]] ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set net [[block] findNet $word]
+    }
+    if {$net ne "NULL" && $net ne ""} { dict set nets [$net getId] $net }
+  }
+  return [dict values $nets]
+}
+
 # DETAILED ROUTE AND FILL
 # The main route left its last few violations from its eighth pass on, so the ECO's route stops
-# after 20 passes.
-detailed_route -droute_end_iter 20 -or_seed 1 -verbose 1 \
-  -output_drc $build_dir/reports/5_3_eco_drc.rpt
+# after 20 passes. The router can stop on a pin without an access point (DRT-1231) on a net that
+# kept its wire next to a changed cell: that net loses its wire, gets its guides back, and the
+# route runs again, at most three times. An error that names no net stops the stage.
+set route_rounds 0
+while {[catch {detailed_route -droute_end_iter 20 -or_seed 1 -verbose 1 \
+                 -output_drc $build_dir/reports/5_3_eco_drc.rpt} message]} {
+  incr route_rounds
+  puts $report "detailed route stopped: $message"
+  set nets [nets_in_message $message]
+  if {$route_rounds > 3 || [llength $nets] == 0} {
+    close $report
+    error "ECO detailed route failed: $message"
+  }
+  reroute_nets $nets
+  puts $report "  [llength $nets] nets named in it lose their wires: [lmap net $nets { $net getName }]"
+}
 filler_placement [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
 check_placement -verbose
 global_connect
