@@ -180,6 +180,8 @@ Every word passes through the node's forwarding register, one cycle from ``ring_
 
 The node answers a request it has taken with one response frame: word 0 with the response bit, the write bit of the request, the status and a hop count of zero; word 1 the address; words 2 and 3 the register value for a read with status 0, and otherwise the request's data words. The response starts in a cycle in which the node forwards nothing, and its four words go out back to back. The ring master keeps one request in flight on the ring. A word that arrives while a response is going out is discarded.
 
+Response time: let edge k be the rising edge of ``ring_clk`` at which the node samples the last word of a request that it has taken. The request crosses into the core and the acknowledgment back into the ring domain through two-flop synchronizers, and the core acknowledges within four ``clk`` cycles of seeing the request. With the core out of reset, ``clk`` at 850 MHz and ``ring_in_valid`` low from edge k + 1 on, word 0 of the response is sampled from ``ring_out`` at edge k + 5, neither earlier nor later. With words arriving on ``ring_in`` after the request, the response starts in the first cycle in which the node forwards nothing, as above.
+
 ============  ==================================================================
 Status        Meaning
 ============  ==================================================================

@@ -12,6 +12,7 @@ module iou_ring_master
 
   localparam int TIMEOUT = 100;  // ring cycles from the last request word
   localparam int MAX_WORDS = 64;
+  localparam int RESPONSE_CYCLES = 5;  // last request word to response word 0
 
   typedef struct {
     int start;
@@ -30,6 +31,10 @@ module iou_ring_master
   int timeouts = 0;
   int cut = 0;           // answer cut short
   bit cut_allowed = 0;   // a ring reset may cut an answer
+  bit time_responses = 1;  // cleared while a reset may overlap an access
+  bit clock_nominal = 1;   // clk at 850 MHz
+  int timed = 0;           // responses checked against the response time
+  int last_input = 0;      // cycle of the last word sampled from ring_in
 
   initial begin
     ring_in_valid = 0;
@@ -42,6 +47,8 @@ module iou_ring_master
   // Inputs change on the falling edge, so cycle is stable whenever a task reads it.
   always @(posedge ring_clk) begin
     cycle++;
+    if (ring_in_valid)
+      last_input = cycle;
     if (ring_out_valid) begin
       if (!in_frame) begin
         current.start = cycle;
@@ -130,6 +137,17 @@ module iou_ring_master
       if (reply.start < first + 5)
         bench_fail($sformatf("ring: response to 0x%04h began %0d cycles after the request, inside its frame",
                              address, reply.start - first));
+
+      // The response time holds only with the core out of reset and nothing
+      // arriving on ring_in behind the request.
+      if (time_responses && clock_nominal && reply.words[0][11:8] != RING_IN_RESET && last_input == first + 3) begin
+        int expected_start;
+        expected_start = first + 3 + RESPONSE_CYCLES;
+        if (reply.start != expected_start)
+          bench_fail($sformatf("ring: response to 0x%04h sampled in cycle %0d, expected in cycle %0d (last request word in %0d)",
+                               address, reply.start, expected_start, first + 3));
+        timed++;
+      end
       if (reply.words[0][14] != write || reply.words[0][13:12] != 2'b00 || reply.words[0][7:0] != 8'h00)
         bench_fail($sformatf("ring: response word 0 %04h to %s 0x%04h", reply.words[0], write ? "write" : "read",
                              address));

@@ -14,6 +14,7 @@ module yacuiba_iou_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    u_ring.clock_nominal = period_ns > 1.1755 && period_ns < 1.1765;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -1238,7 +1239,13 @@ module yacuiba_iou_tb;
     return rate(times.size() - 1 - 2 * skip, last - first);
   endfunction
 
+  task automatic check_timed();
+    if (u_ring.timed == 0)
+      fail($sformatf("no ring response was timed (clk period %.3f ns)", period_ns));
+  endtask
+
   task automatic pass();
+    $display("ring responses timed: %0d of %0d answered", u_ring.timed, u_ring.answered);
     if (u_ring.timeouts > 0 || u_ring.unanswered > 0 || u_ring.cut > 0)
       $display("ring: %0d answered, %0d came back unanswered, %0d cut short, %0d timed out", u_ring.answered,
                u_ring.unanswered, u_ring.cut, u_ring.timeouts);
@@ -2258,6 +2265,7 @@ module yacuiba_iou_tb;
     check_end_registers();
     if (u_ring.unanswered != 0 || u_ring.timeouts != 0)
       fail($sformatf("%0d requests came back unanswered and %0d timed out", u_ring.unanswered, u_ring.timeouts));
+    check_timed();
   endtask
 
   task automatic test_core_reset();
@@ -2274,6 +2282,7 @@ module yacuiba_iou_tb;
     wait_cycles(400);
 
     // assert between edges in mid-traffic
+    u_ring.time_responses = 0;
     @(negedge clk);
     #(period_ns / 4.0);
     rst_n = 0;
@@ -2326,6 +2335,7 @@ module yacuiba_iou_tb;
       end
     join
     wait_link(released, "core reset");
+    u_ring.time_responses = 1;
     ring_expect(REG_INTERLEAVE, 32'h2);
     ring_expect(REG_ERROR, 32'h0);
     ring_expect(REG_STREAM_ENABLE, 32'h0);
@@ -2356,6 +2366,7 @@ module yacuiba_iou_tb;
       compare_swap_across_reset(stream);
       check_end_registers();
     end
+    check_timed();
   endtask
 
   // A stream takes the first beat of a compare-and-swap and is disabled with the
@@ -2383,6 +2394,7 @@ module yacuiba_iou_tb;
     wait_cycles(6);
 
     // assert with the beat held
+    u_ring.time_responses = 0;
     @(negedge clk);
     #(period_ns / 4.0);
     if (!ingress_valid[stream] || ingress_ready[stream] || ingress_hdr[stream] !== held || !header_last(held) ||
@@ -2404,6 +2416,7 @@ module yacuiba_iou_tb;
     released = cycle;
     rst_n = 1;
     wait_link(released, "second core reset");
+    u_ring.time_responses = 1;
     set_enable(4'hF);
     wait_traffic(1000, "compare-and-swap beat held through the core reset");
 
@@ -2425,6 +2438,7 @@ module yacuiba_iou_tb;
     wait_cycles(200);
 
     // words keep flowing through the node during the reset
+    u_ring.time_responses = 0;
     @(negedge ring_clk);
     #2.5;
     ring_rst_n = 0;
@@ -2482,11 +2496,13 @@ module yacuiba_iou_tb;
     ring_access(0, REG_INTERLEAVE, 32'h0, RING_DONE, value, 20);
     if (value != 32'h1)
       fail($sformatf("INTERLEAVE reads %08h after the ring reset", value));
+    u_ring.time_responses = 1;
 
     set_enable(4'hF);
     wait_traffic(8000, "core traffic across ring resets");
     ring_expect(REG_STREAM_ENABLE, 32'hF);
     check_end_registers();
+    check_timed();
   endtask
 
   // Kept outside the task, because a forked process may see a copy of a task's
