@@ -69,8 +69,8 @@ package iou_tb_pkg;
     return {address, tag, length, last, op};
   endfunction
 
-  // A beat is dropped at the ingress when its op is reserved, a read crosses 64 bytes
-  // or a one-beat-long atomic is not a compare-and-swap.
+  // A beat is dropped at the ingress when its op is reserved, a read crosses 64 bytes,
+  // an atomic has a length above 1, or an atomic of length 1 is not a compare-and-swap.
   function automatic bit header_illegal(logic [63:0] hdr);
     logic [2:0] op;
     logic [5:0] length;
@@ -81,6 +81,8 @@ package iou_tb_pkg;
     if (op > OP_COMPARE_SWAP)
       return 1;
     if (op == OP_READ && int'(address[5:0]) + int'(length) > 63)
+      return 1;
+    if (op != OP_WRITE && op != OP_READ && length > 6'd1)
       return 1;
     if ((op == OP_FETCH_ADD || op == OP_SWAP) && length == 6'd1)
       return 1;

@@ -177,7 +177,6 @@ module yacuiba_iou_tb;
   bit   hash_select = 0;
   int   enable_view[4] = '{0, 0, 0, 0};  // 0 off, 1 on, 2 being written
   logic [15:0] expected_error = 16'h0000;
-  bit   header_error_open = 0;     // header_error may or may not be latched
 
   // STIMULUS
   // Tests queue whole requests, and the driver expands one request at a time into
@@ -221,7 +220,6 @@ module yacuiba_iou_tb;
     int needed[16];    // pieces of the stream per slice that must be acknowledged first
     int taken;         // cycle in which the ingress took it
     bit measure;
-    bit optional;      // atomic with a length above 1, which may be dropped or sent
   } ordered_t;
 
   bit   in_write[4];
@@ -352,13 +350,7 @@ module yacuiba_iou_tb;
         entry.needed[index] = issued[stream][index];
       entry.taken = cycle;
       entry.measure = measure_latency;
-
-      // The length field of an atomic holds 0 or 1, and the list of illegal beats
-      // does not name other values. Either outcome is accepted for them.
-      entry.optional = op != OP_READ && int'(header_length(beat.hdr)) > 1;
-      if (entry.optional && !expected_error[8])
-        header_error_open = 1;
-      if (file_active && !entry.optional && header_last(beat.hdr))
+      if (file_active && header_last(beat.hdr))
         check_snapshot(stream, entry);
       expect_ordered[stream].push_back(entry);
       in_ordered[stream] = !header_last(beat.hdr);
@@ -401,7 +393,6 @@ module yacuiba_iou_tb;
       end
     end
     expected_error = 16'h0000;
-    header_error_open = 0;
     granule = 2;
     hash_select = 0;
   endfunction
@@ -467,13 +458,9 @@ module yacuiba_iou_tb;
       request_t request;
       request = seen[index];
       found = -1;
-      for (int position = 0, window = group; position < window && position < expect_ordered[stream].size();
-           position++) begin
+      for (int position = 0; position < group && position < expect_ordered[stream].size(); position++)
         if (found < 0 && expect_ordered[stream][position].request == request)
           found = position;
-        if (expect_ordered[stream][position].optional)
-          window++;
-      end
       if (found < 0) begin
         fail($sformatf("read or atomic beat out of stream order or altered: %s, next expected %s", describe(request),
                        describe(expect_ordered[stream][0].request)));
@@ -482,11 +469,6 @@ module yacuiba_iou_tb;
       entry = expect_ordered[stream][found];
       expect_ordered[stream].delete(found);
       group--;
-
-      // optional beats passed over were dropped
-      for (int position = found - 1; position >= 0; position--)
-        if (expect_ordered[stream][position].optional)
-          expect_ordered[stream].delete(position);
 
       // ordering rule
       begin
@@ -549,7 +531,7 @@ module yacuiba_iou_tb;
           atomic_arrivals.push_back(cycle);
       end
 
-      if (file_active && !entry.optional) begin
+      if (file_active) begin
         int slice;
         slice = int'(request.slice);
         if (file_ordered[slice][stream].size() == 0)
@@ -887,8 +869,7 @@ module yacuiba_iou_tb;
     left = 0;
     for (int stream = 0; stream < 4; stream++) begin
       left += requests[stream].size() + stimulus[stream].size();
-      foreach (expect_ordered[stream][index])
-        left += expect_ordered[stream][index].optional ? 0 : 1;
+      left += expect_ordered[stream].size();
       for (int slice = 0; slice < 16; slice++) begin
         left += expect_posted[slice][stream].size();
         left += issued[stream][slice] - acked[stream][slice];
@@ -960,7 +941,6 @@ module yacuiba_iou_tb;
   logic [3:0]  ring_expected_status;
   bit          ring_check_value;
   logic [31:0] ring_expected_value;
-  logic [31:0] ring_mask;
   logic [3:0]  ring_status;
   logic [31:0] ring_value;
   bit          ring_answered;
@@ -975,13 +955,13 @@ module yacuiba_iou_tb;
     else if (ring_status != ring_expected_status)
       fail($sformatf("ring %s of 0x%04h answered status %0d, expected %0d", kind, ring_address, ring_status,
                      ring_expected_status));
-    else if (ring_check_value && (ring_value & ring_mask) != (ring_expected_value & ring_mask))
+    else if (ring_check_value && ring_value != ring_expected_value)
       fail($sformatf("register 0x%04h reads %08h, expected %08h", ring_address, ring_value, ring_expected_value));
     ring_go = 0;
   end
 
   task automatic ring_request(bit write, logic [15:0] address, logic [31:0] data, logic [3:0] expected_status,
-                              bit check_value, logic [31:0] expected_value, int attempts, logic [31:0] mask = '1);
+                              bit check_value, logic [31:0] expected_value, int attempts);
     ring_write_request = write;
     ring_address = address;
     ring_data = data;
@@ -989,7 +969,6 @@ module yacuiba_iou_tb;
     ring_expected_status = expected_status;
     ring_check_value = check_value;
     ring_expected_value = expected_value;
-    ring_mask = mask;
     ring_go = 1;
     wait (!ring_go);
   endtask
@@ -1004,9 +983,8 @@ module yacuiba_iou_tb;
     ring_request(1, address, data, expected_status, 0, '0, 1);
   endtask
 
-  task automatic ring_expect(logic [15:0] address, logic [31:0] expected, logic [3:0] expected_status = RING_DONE,
-                             logic [31:0] mask = '1);
-    ring_request(0, address, 32'h0, expected_status, 1, expected, 1, mask);
+  task automatic ring_expect(logic [15:0] address, logic [31:0] expected, logic [3:0] expected_status = RING_DONE);
+    ring_request(0, address, 32'h0, expected_status, 1, expected, 1);
   endtask
 
   task automatic set_enable(logic [3:0] mask);
@@ -1042,7 +1020,7 @@ module yacuiba_iou_tb;
   endtask
 
   task automatic check_end_registers();
-    ring_expect(REG_ERROR, {16'h0, expected_error}, RING_DONE, header_error_open ? 32'hFFFF_F8FF : 32'hFFFF_FFFF);
+    ring_expect(REG_ERROR, {16'h0, expected_error});
     wait_drained_status();
     ring_expect(REG_STATUS, 32'h0000_001F);
   endtask
@@ -1766,6 +1744,7 @@ module yacuiba_iou_tb;
 
   task automatic test_errors();
     logic [45:0] crossing;
+    logic [45:0] paired;
     receivers(31, 3, 2, 3, 3);
     bring_up();
     set_enable(4'hF);
@@ -1849,6 +1828,39 @@ module yacuiba_iou_tb;
     expected_error[10:8] = 3'b000;
     push_beat(3, make_header(OP_SWAP, 1, 6'd1, 8'hE5, random_address()), 16'hFFFF, random_data());
     wait_traffic(2000, "illegal atomic");
+    ring_expect(REG_ERROR, 32'h0000_0700);
+    ring_write(REG_ERROR, 32'h0000_0100);
+    expected_error = 16'h0000;
+
+    // atomics with a length of 63 and of 2 between legal requests
+    push_write(1, random_address(), 2);
+    push_beat(1, make_header(OP_FETCH_ADD, 1, 6'd63, 8'hE7, random_address()), 16'hFFFF, random_data());
+    push_read(1, random_address());
+    push_beat(1, make_header(OP_SWAP, 1, 6'd2, 8'hE8, random_address()), 16'hFFFF, random_data());
+    push_atomic(1, OP_FETCH_ADD, random_address());
+    push_beat(1, make_header(OP_COMPARE_SWAP, 0, 6'd2, 8'hE9, random_address()), 16'hFFFF, random_data());
+    push_compare_swap(1, random_address());
+    push_beat(1, make_header(OP_COMPARE_SWAP, 1, 6'd63, 8'hEA, random_address()), 16'hFFFF, random_data());
+    push_atomic(1, OP_SWAP, random_address());
+    push_beat(1, make_header(OP_SWAP, 1, 6'd63, 8'hEB, random_address()), 16'hFFFF, random_data());
+    push_beat(1, make_header(OP_FETCH_ADD, 1, 6'd2, 8'hEC, random_address()), 16'hFFFF, random_data());
+    push_write(1, random_address(), 1);
+    wait_traffic(2000, "long atomics");
+    if (expected_error[10:8] != 3'b011)
+      fail($sformatf("bench model has ERROR %04h after long atomics", expected_error));
+    ring_expect(REG_ERROR, {16'h0, expected_error});
+    ring_write(REG_ERROR, 32'h0000_0100);
+    expected_error[10:8] = 3'b000;
+    ring_expect(REG_ERROR, 32'h0);
+
+    // a long atomic between the two beats of a compare-and-swap
+    paired = random_address();
+    push_read(3, random_address());
+    push_beat(3, make_header(OP_COMPARE_SWAP, 0, 6'd1, 8'hED, paired), 16'hFFFF, random_data());
+    push_beat(3, make_header(OP_COMPARE_SWAP, 1, 6'd2, 8'hEE, random_address()), 16'hFFFF, random_data());
+    push_beat(3, make_header(OP_COMPARE_SWAP, 1, 6'd1, 8'hED, paired), 16'hFFFF, random_data());
+    push_atomic(3, OP_SWAP, random_address());
+    wait_traffic(2000, "long atomic inside a compare-and-swap");
     ring_expect(REG_ERROR, 32'h0000_0700);
     ring_write(REG_ERROR, 32'h0000_0100);
     expected_error = 16'h0000;
