@@ -2648,6 +2648,8 @@ module yacuiba_iou_tb;
     void'($value$plusargs("cases=%s", case_dir));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    // read here as well, since the clock process may not have read it yet at time 0
+    void'($value$plusargs("period_ns=%f", period_ns));
     $display("test %s, clk period %.3f ns", test_name, period_ns);
 
     started = 1;

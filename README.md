@@ -66,7 +66,11 @@ Open items are listed in signoff/pending. The layout figures above come from the
 
 - Closed: the RTL at full size, the testbench (twelve runs), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
 - Gate-level simulation passes all 24 items on the synthesized netlist and the clock tree netlist of the current RTL (sign-off's gatesim check, run on those netlists alone). The earlier failures came from a race in the testbench's traffic wait and from the order queue's handling of a compare-and-swap beat held through a core reset.
-- Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic. The survivor inverts the clock of the first stage of the ring node's response synchronizer. Its only effect is that a response crosses into the ring clock domain half a ring cycle earlier, and the interface specifies no ring response time, so no testbench check written from it can fail on this mutant.
-- Known testbench weaknesses: the credits run from random seed 4, outside sign-off's seeds, misses its 70-cycle window for a port to run dry by one cycle (the port takes its last credit in cycle 71). The testbench takes any outcome for an atomic with a length above 1, which the interface names as illegal.
+- Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic (sign-off's mutants check on the testbench of commit 71260d8; one further mutant was set aside by sign-off's own rule and redrawn). The last survivor, the ring node's response synchronizer with its first stage on the inverted clock, is now caught by the testbench's check of the ring response time that the interface states.
+- Known testbench weaknesses:
+  - The credits run from random seed 4, outside sign-off's seeds, misses its 70-cycle window for a port to run dry by one cycle (the port takes its last credit in cycle 71).
+  - `ERROR` keeps only its first event, so of the seven atomics with a length above 1 in the errors run, two are checked for the error they latch and all seven for their discard. Lengths 3 to 62 come only from the mixed case file (length 3, compare-and-swap only).
+  - The interface does not say how a posted write with a length field above 15 is treated, nor which stream `ERROR` names when header errors on two streams are taken in one cycle; the testbench sends no such write and takes the lowest stream.
+  - The ring response time is checked on single requests only (the `access` path of the ring master), not behind forwarded traffic, and only at 850 MHz.
 - Passed on the routed level in the first sign-off run: lock, size, design, bench, coverage, mutants, structure, equivalence, RTL match, crossings, antenna, placement, macros, grid, LVS, DRC (sampled windows), corners, parasitics, power, IR drop and the constraint checks (sdc, constrained, exceptions).
 - Open: electrical limits, setup and hold on the extracted layout, the detailed route's violations, port register arrivals and clock pin slew, clock trunks routed below M6 by the detailed router, clock insertion delay (498 ps against 350), and a recorded full sign-off run. The timing ECO stage now routes only the nets it changes, but has not yet run on a routed database of the current flow, so the final database does not take its output. Each open check stands in signoff/pending.
