@@ -1742,6 +1742,18 @@ module yacuiba_iou_tb;
     expected_error[7:0] = 8'h00;
   endtask
 
+  // Waits for the queued traffic, reads the header error that the bench model expects
+  // (header_error and its stream), clears it and reads it clear.
+  task automatic check_header_error(string what, logic [2:0] expected_bits);
+    wait_traffic(2000, what);
+    if (expected_error[10:8] != expected_bits)
+      fail($sformatf("bench model has ERROR %04h after %s", expected_error, what));
+    ring_expect(REG_ERROR, {16'h0, expected_error});
+    ring_write(REG_ERROR, 32'h0000_0100);
+    expected_error[10:8] = 3'b000;
+    ring_expect(REG_ERROR, 32'h0);
+  endtask
+
   task automatic test_errors();
     logic [45:0] crossing;
     logic [45:0] paired;
@@ -1811,13 +1823,7 @@ module yacuiba_iou_tb;
     push_atomic(2, OP_SWAP, random_address());
     push_beat(2, make_header(OP_FETCH_ADD, 1, 6'd1, 8'hE3, random_address()), 16'hFFFF, random_data());
     push_write(2, random_address(), 2);
-    wait_traffic(2000, "illegal beats");
-    if (expected_error[10:8] != 3'b101)
-      fail($sformatf("bench model has ERROR %04h after illegal beats", expected_error));
-    ring_expect(REG_ERROR, {16'h0, expected_error});
-    ring_write(REG_ERROR, 32'h0000_0100);
-    expected_error[10:8] = 3'b000;
-    ring_expect(REG_ERROR, 32'h0);
+    check_header_error("illegal beats", 3'b101);
 
     // reserved op without last, then a swap of two beats' length
     push_beat(1, make_header(3'd7, 0, 6'd0, 8'hE4, random_address()), 16'hFFFF, random_data());
@@ -1845,13 +1851,7 @@ module yacuiba_iou_tb;
     push_beat(1, make_header(OP_SWAP, 1, 6'd63, 8'hEB, random_address()), 16'hFFFF, random_data());
     push_beat(1, make_header(OP_FETCH_ADD, 1, 6'd2, 8'hEC, random_address()), 16'hFFFF, random_data());
     push_write(1, random_address(), 1);
-    wait_traffic(2000, "long atomics");
-    if (expected_error[10:8] != 3'b011)
-      fail($sformatf("bench model has ERROR %04h after long atomics", expected_error));
-    ring_expect(REG_ERROR, {16'h0, expected_error});
-    ring_write(REG_ERROR, 32'h0000_0100);
-    expected_error[10:8] = 3'b000;
-    ring_expect(REG_ERROR, 32'h0);
+    check_header_error("long atomics", 3'b011);
 
     // a long atomic between the two beats of a compare-and-swap
     paired = random_address();
