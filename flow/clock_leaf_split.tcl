@@ -8,6 +8,9 @@
 
 set leaf_split_limit 0.050e-9                   ;# SS clock pin slew that starts a split, in s
 set leaf_split_group_span 20.0                  ;# side of the square that bounds one group, in um
+# A later stage that splits again sets a tag of its own before sourcing this file, so that its
+# buffers' names differ from the clock tree stage's, which have none.
+if {![info exists leaf_split_tag]} { set leaf_split_tag "" }
 
 proc leaf_split_max_slew {net} {
   set worst 0.0
@@ -53,7 +56,7 @@ proc leaf_split_groups {iterms span} {
 }
 
 proc leaf_split_round {round {count_only 0}} {
-  global leaf_split_limit leaf_split_group_span
+  global leaf_split_limit leaf_split_group_span leaf_split_tag
   sta::worst_slack -max
   set span [dbu $leaf_split_group_span]
   set candidates {}
@@ -98,8 +101,9 @@ proc leaf_split_round {round {count_only 0}} {
     for {set i 0} {$i < [llength $groups]} {incr i} {
       if {$i == $keep} continue
       set group [lindex $groups $i]
-      set name "leaf_split_${round}_[$net getId]_$i"
+      set name "leaf_split_${leaf_split_tag}${round}_[$net getId]_$i"
       set buffer [odb::dbInst_create [block] $master $name]
+      if {$buffer eq "NULL"} { error "clock leaf split: the name $name is taken" }
       set new_net [odb::dbNet_create [block] ${name}_net]
       $new_net setSigType CLOCK
       [$buffer findITerm A] connect $input

@@ -45,6 +45,10 @@ puts $report [slack_line "after the electrical repair"]
 
 # Wide clock leaves are cut, and early port register leaves get a delay buffer.
 # The cut nets keep their extracted parasitics while their new halves have none, so one round.
+# Both scripts name their buffers by round; the tag keeps these apart from the clock tree
+# stage's (the first routed ECO stopped on a name that the clock tree stage had taken).
+set leaf_split_tag eco
+set port_balance_tag eco
 source flow/clock_leaf_split.tcl
 set leaf_split_rounds 1
 lassign [leaf_split_run] split_buffers split_leaves split_lines

@@ -13,6 +13,9 @@ set port_balance_clock clk
 set port_balance_buffer BUFx4_ASAP7_75t_SL
 set port_balance_window 0.035                   ;# aim within this share of the period
 set port_balance_rounds 3
+# A later stage that balances again sets a tag of its own before sourcing this file, so that
+# its buffers' names differ from the clock tree stage's, which have none.
+if {![info exists port_balance_tag]} { set port_balance_tag "" }
 
 # The latest arrival (ps) of the clock's rising edge at a register clock pin, per corner.
 proc port_balance_arrivals {pin clock_name} {
@@ -111,7 +114,7 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
     }
     set x [expr {$sx / [llength $pins]}]
     set y [expr {$sy / [llength $pins]}]
-    set name port_delay_${round}_$net_id
+    set name port_delay_${port_balance_tag}${round}_$net_id
     insert_buffer -buffer_cell $port_balance_buffer -load_pins $pins \
       -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
     set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
