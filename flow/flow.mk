@@ -152,6 +152,7 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BU
 
 # GDS
 # KLayout reads the DEF with the kit's LEFs and puts in each cell's layout from the kit's GDS.
+# It picks the format from the file name, so the file in progress keeps the .gds ending.
 # The SRAM macros have no layout and stay empty cells.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -166,10 +167,10 @@ $(BUILD_DIR)/klayout.lyt:
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=yacuiba_iou -rd in_def=$(BUILD_DIR)/6_final.def \
-	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/6_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(@:.gds=.partial.gds) $@
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, since with both corners loaded
