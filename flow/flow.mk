@@ -137,9 +137,10 @@ $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_detail.tcl,5_2_route,$(ROUTE_THREADS))
 
-# The timing ECO repairs on extracted parasitics and routes again only the nets it touched. It
-# has not yet run on a routed database of this flow, so the final database does not take its
-# output yet.
+# The timing ECO repairs on extracted parasitics and routes again only the nets it touched. On
+# the routed database of this flow its repair met setup and hold, but its detailed route did
+# not converge (2.55 million violations 30% into its first pass), so the final database does
+# not take its output.
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_balance.tcl $(FLOW_DIR)/clock_leaf_split.tcl $(COMMON) $(FLOW_SDC))
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.inputs

@@ -16,6 +16,7 @@ Every run that decided something, newest last. Timing is at SS with 5% OCV and 3
 8  Detailed route and sign-off      sign-off        -18.9     -44.6     -13.8   0         4 (5)   16,024 um2 (4)
 9  Trial, earlier RTL (6)           global route    -13.0     -23.6     +3.4    0         \-      \-
 10 Changed RTL                      global route    0.0       0.0       +0.3    0         \-      16,315 um2 (7)
+11 Changed RTL, sign-off            sign-off        -40.5     -695.0    -28.5   0         0 (8)   16,315 um2 (7)
 == ===============================  ==============  ========  ========  ======  ========  ======  ==================
 
 Hold in run 2 is with ideal clocks, and from run 3 on it is at FF with propagated clocks. DRC in run 5 is the detailed router's count after its first pass. (1) From one global route run by hand on the placed database, outside the flow. (2) Run 3 is the second of the four clock tree trials, after timing repair with placement parasitics; the other three trials are in its record. (3) Standard cells after the clock tree and timing repair (110,926 cells, 16,000 of them hold buffers), taps and fill aside, from the floorplan report on the repaired database. (4) 101,103 cells, 5,891 of them hold buffers from the clock tree stage, from the floorplan report on the globally routed database. (5) The detailed router's own count; sign-off's DRC passed on its 107 sampled windows.
@@ -25,3 +26,6 @@ Runs 6 and 7 are one run of ``make signoff`` (commit 17ce049, 8 threads, the det
 Row 8 is the same run's detailed route, finished without the timing ECO and signed off outside the flow's folder (runs, First sign-off of the routed level); its slack is sign-off's, from extracted parasitics (hold misses at 188 endpoints at FF, -760.7 ps in all).
 
 Row 9 is the flow with the clock tree fixes of commit 687ee7e on the RTL before the order queue change, stopped after its global route (runs, Fixes after the first sign-off). (6) 12 threads, figures from the global route's repair on its own parasitics. Row 10 is the same flow on the changed RTL (commit b848432, runs, Clock tree and global route on the changed RTL). (7) 108,710 cells, about 13,800 of them hold buffers, from the floorplan report on the globally routed database.
+
+Row 11 is the detailed route of run 10, started again on the same globally routed database and 12 threads, and taken through the flow's ``make signoff`` without the timing ECO (runs, Detailed route and sign-off of the changed RTL); its slack is sign-off's, from extracted parasitics (hold misses at 1,076 endpoints at FF, -8.88 ns in all). (8) The detailed router's count after its last pass; sign-off's DRC passed on its sampled windows.
+

@@ -3,9 +3,9 @@ Yacuiba-IOU
 
 Yacuiba-IOU is the ingress ordering unit of one host port of an AI accelerator's host memory aperture. It takes four PCIe ingress streams, splits posted writes at the interleave granule, hashes them to 16 L2 slice ports, stamps each piece with a per-slice sequence token and switches it through a 4x16 crossbar. A read or atomic waits in its stream's ordering queue until every earlier write of its stream has been acknowledged. The block is flat, in ASAP7 at 850 MHz, with nine SRAM macros, and a configuration ring on its own 100 MHz clock.
 
-![Routed layout](runs/layout_routed.png)
+![Routed layout](runs/layout_signoff.png)
 
-The design is **not signed off**. The flow runs from RTL to a routed GDS and the hand-off views, and the routed level has been through the full sign-off once, on the RTL before its one change after freeze. The table below says what has been measured so far and where; its layout figures come from that run.
+The design is **not signed off**. The flow runs from RTL to a routed GDS and the hand-off views. The table below gives the layout figures of the flow's own `make signoff` on the current RTL (runs: Detailed route and sign-off of the changed RTL), whose final database is the detailed route without the timing ECO.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -14,18 +14,18 @@ The design is **not signed off**. The flow runs from RTL to a routed GDS and the
 | Acknowledgment to released request | at most 7 cycles | 7 | testbench latency run, sign-off bench stage |
 | Planned size | about 50,000 cells (ceiling 100,000) | 85,880 synthesized | runs: First synthesis and the token width |
 | TOKEN_WIDTH | 6 to 8 | 6 | runs: First synthesis and the token width |
-| Core clock at SS, 0.63 V, 100 C with OCV | 1.176 ns | WNS -18.9 ps, 9 endpoints, extracted (open) | runs: First sign-off of the routed level |
-| Hold at FF | met | WNS -13.8 ps, 188 endpoints, extracted (open) | runs: First sign-off of the routed level |
+| Core clock at SS, 0.63 V, 100 C with OCV | 1.176 ns | WNS -40.5 ps, 56 endpoints, extracted (open; SRAM paths are estimates) | sign-off slack check, current RTL |
+| Hold at FF | met | WNS -28.5 ps, 1,076 endpoints, extracted (open) | sign-off slack check, current RTL |
 | Outline and starting utilization | 1.5 to 1, 47% | 279.5 x 186.3 um die, 47.0% | runs: First placement |
-| Clock insertion delay at SS | at most 350 ps | 498.1 ps, extracted (open) | make clock-report on the routed final database |
-| Port registers from the mean clock arrival | within 5% of the period | 66.7 ps at SS, extracted (open) | make clock-report on the routed final database |
-| SLVT share | at most 28% | 19.5% of standard cells | make floorplan-report on the routed final database |
+| Clock insertion delay at SS | at most 350 ps | 555.6 ps, extracted (open) | make clock-report on the routed final database |
+| Port registers from the mean clock arrival | within 5% of the period | 80.6 ps at SS, extracted (open) | make clock-report on the routed final database |
+| SLVT share | at most 28% | 18.35% of standard cells | make floorplan-report on the routed final database |
 | Scan shift, 16 chains | every chain shifts | 20,583 flops pass | make scan-shift on the final netlist |
-| Clock trunks on M6 and M7 | every trunk | 14,987 shapes below M6 (open) | make rule-report on the routed final database |
-| Global route overflow | none | 0 | runs table, row 7 |
-| Detailed route | no violation | 4 after 64 passes, M4 spacing at the header SRAMs (open) | runs: Routing |
-| DRC and LVS | clean | both pass (DRC on 107 of 532 windows) | runs: First sign-off of the routed level |
-| Static IR drop | at most 3% per rail | passed; its figure was not kept | first sign-off run, reported after its record was written |
+| Clock trunks on M6 and M7 | every trunk | 15,803 shapes below M6 (open) | make rule-report on the routed final database |
+| Global route overflow | none | 0 | runs table, row 10 |
+| Detailed route | no violation | 0 after 13 passes | runs: Detailed route and sign-off of the changed RTL |
+| DRC and LVS | clean | both pass (DRC on sampled windows) | sign-off drc and lvs checks, current RTL |
+| Static IR drop | at most 3% per rail | 0.93% on VDD, 0.81% on VSS (estimate: SRAM power from the specification) | sign-off ir check, current RTL |
 
 ## RTL freeze
 
@@ -62,15 +62,14 @@ Each flow stage reruns when the content of its inputs changes. build/ is kept ou
 
 ## Status
 
-Open items are listed in signoff/pending. The layout figures above come from the first sign-off of the routed level, on the RTL before the order queue change and without the fixes that followed (runs: Fixes after the first sign-off). The flow with those fixes, on the current RTL, has reached the global route with no overflow and with setup and hold met on its parasitics (runs: Clock tree and global route on the changed RTL); its detailed route, ECO and sign-off are still to come.
+Open items are listed in signoff/pending. The layout figures above come from the flow's `make signoff` on the current RTL (runs: Detailed route and sign-off of the changed RTL). The detailed route ended with no violation; the timing ECO stage repaired setup and hold on the extracted wires, but its detailed route did not converge, so the final database is the detailed route without it.
 
 - Closed: the RTL at full size, the testbench (twelve runs), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
-- Gate-level simulation passes all 24 items on the synthesized netlist and the clock tree netlist of the current RTL (sign-off's gatesim check, run on those netlists alone). The earlier failures came from a race in the testbench's traffic wait and from the order queue's handling of a compare-and-swap beat held through a core reset.
-- Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic (sign-off's mutants check on the testbench of commit 71260d8; one further mutant was set aside by sign-off's own rule and redrawn). The last survivor, the ring node's response synchronizer with its first stage on the inverted clock, is now caught by the testbench's check of the ring response time that the interface states.
+- Passed in that run: lock, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), power, IR drop, parasitics, macros, corners and the constraint checks (sdc, constrained, exceptions). Antenna has no rules in the kit. The routing, levels, goals, faults and record checks had not reported when this was written.
+- Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic (sign-off's mutants check, first on the testbench of commit 71260d8 and again in that run). The last survivor, the ring node's response synchronizer with its first stage on the inverted clock, is now caught by the testbench's check of the ring response time that the interface states.
 - Known testbench weaknesses:
   - The credits run from random seed 4, outside sign-off's seeds, misses its 70-cycle window for a port to run dry by one cycle (the port takes its last credit in cycle 71).
   - `ERROR` keeps only its first event, so of the seven atomics with a length above 1 in the errors run, two are checked for the error they latch and all seven for their discard. Lengths 3 to 62 come only from the mixed case file (length 3, compare-and-swap only).
   - The interface does not say how a posted write with a length field above 15 is treated, nor which stream `ERROR` names when header errors on two streams are taken in one cycle; the testbench sends no such write and takes the lowest stream.
   - The ring response time is checked on single requests only (the `access` path of the ring master), not behind forwarded traffic, and only at 850 MHz.
-- Passed on the routed level in the first sign-off run: lock, size, design, bench, coverage, mutants, structure, equivalence, RTL match, crossings, antenna, placement, macros, grid, LVS, DRC (sampled windows), corners, parasitics, power, IR drop and the constraint checks (sdc, constrained, exceptions).
-- Open: electrical limits, setup and hold on the extracted layout, the detailed route's violations, port register arrivals and clock pin slew, clock trunks routed below M6 by the detailed router, clock insertion delay (498 ps against 350), and a recorded full sign-off run. The timing ECO stage now routes only the nets it changes, but has not yet run on a routed database of the current flow, so the final database does not take its output. Each open check stands in signoff/pending.
+- Open, each in signoff/pending: setup (-40.5 ps) and hold (-28.5 ps) on the extracted layout, slew at 129 pins, port register arrivals (84.1 ps from the mean) and clock pin slew (181.6 ps at TT), clock insertion delay (555.6 ps against 350), clock trunk wires below M6 laid by the detailed router, and the record of a full sign-off run. The timing ECO stage repairs setup and hold on the extracted wires, but its detailed route does not converge, so the final database does not take its output.
