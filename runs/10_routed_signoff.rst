@@ -83,7 +83,18 @@ frozen, rebuilt       N/A        nothing frozen; no committed view listed
 antenna               N/A        the kit has no antenna rules
 ====================  =========  ===========================================================================
 
-The routing, levels, goals, faults and record checks had not reported when this record was written, 92 minutes into the run.
+The rest reported after 104 minutes:
+
+====================  =========  ===========================================================================
+Check                 Verdict    Figure or failure
+====================  =========  ===========================================================================
+routing               fail (1)   every item but the pending rule passes
+goals                 pass
+record                fail (1)   20 figures written to runs/signoff.csv
+levels, faults        N/A        no hardened block; no planted fault listed
+====================  =========  ===========================================================================
+
+(1) Each failed only on the rule that a pending row under which nothing fails must be removed; both rows were written before the run and are now gone. The verdict was ``SIGNOFF FAIL`` (24 passed; failed: routing, record; open: slack, clocks, electrical). Without those two rows the same results leave slack, clocks and electrical open, each on the pending list.
 
 The worst setup path runs from ``u_atomic_store/priority_pointer[0]`` into the operand SRAM's write data ``wd_in[202]``, and five of its last cells are hold buffers from the flow's hold repair (0.21 ns together); the SRAM views are typical only, so the figure is an estimate. The worst hold path at FF runs from an ingress slot register to a write buffer entry (``g_stream[3].u_ingress/g_slot[1].data[9]`` to ``g_stream[3].u_write_buffer/g_entry[4].data[9]``). Of the slew misses at SS in the functional mode, the worst two are the inputs of two clock leaf split buffers, which the split hangs on the leaf buffer's input net wherever their groups lie; about 100 are on the crossbar's data logic (up to 388 ps), and a few on clock leaf buffers' inputs and write buffer and order queue nets. The ECO's ``repair_design`` had found 26 slew violations on the extracted wires, so the two figures come from different timers and have not been compared.
 

@@ -65,11 +65,11 @@ Each flow stage reruns when the content of its inputs changes. build/ is kept ou
 Open items are listed in signoff/pending. The layout figures above come from the flow's `make signoff` on the current RTL (runs: Detailed route and sign-off of the changed RTL). The detailed route ended with no violation; the timing ECO stage repaired setup and hold on the extracted wires, but its detailed route did not converge, so the final database is the detailed route without it.
 
 - Closed: the RTL at full size, the testbench (twelve runs), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
-- Passed in that run: lock, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), power, IR drop, parasitics, macros, corners and the constraint checks (sdc, constrained, exceptions). Antenna has no rules in the kit. The routing, levels, goals, faults and record checks had not reported when this was written.
+- Passed in that run: goals, lock, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), power, IR drop, parasitics, macros, corners and the constraint checks (sdc, constrained, exceptions). Antenna has no rules in the kit. Routing and record failed only on the rule that a pending row under which nothing fails must go (both rows were stale and are removed), and the run's figures are recorded in runs/signoff.csv.
 - Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic (sign-off's mutants check, first on the testbench of commit 71260d8 and again in that run). The last survivor, the ring node's response synchronizer with its first stage on the inverted clock, is now caught by the testbench's check of the ring response time that the interface states.
 - Known testbench weaknesses:
   - The credits run from random seed 4, outside sign-off's seeds, misses its 70-cycle window for a port to run dry by one cycle (the port takes its last credit in cycle 71).
   - `ERROR` keeps only its first event, so of the seven atomics with a length above 1 in the errors run, two are checked for the error they latch and all seven for their discard. Lengths 3 to 62 come only from the mixed case file (length 3, compare-and-swap only).
   - The interface does not say how a posted write with a length field above 15 is treated, nor which stream `ERROR` names when header errors on two streams are taken in one cycle; the testbench sends no such write and takes the lowest stream.
   - The ring response time is checked on single requests only (the `access` path of the ring master), not behind forwarded traffic, and only at 850 MHz.
-- Open, each in signoff/pending: setup (-40.5 ps) and hold (-28.5 ps) on the extracted layout, slew at 129 pins, port register arrivals (84.1 ps from the mean) and clock pin slew (181.6 ps at TT), clock insertion delay (555.6 ps against 350), clock trunk wires below M6 laid by the detailed router, and the record of a full sign-off run. The timing ECO stage repairs setup and hold on the extracted wires, but its detailed route does not converge, so the final database does not take its output.
+- Open, each in signoff/pending: setup (-40.5 ps) and hold (-28.5 ps) on the extracted layout, slew at 129 pins, port register arrivals (84.1 ps from the mean) and clock pin slew (181.6 ps at TT), clock insertion delay (555.6 ps against 350), and clock trunk wires below M6 laid by the detailed router. The timing ECO stage repairs setup and hold on the extracted wires, but its detailed route does not converge, so the final database does not take its output.
