@@ -274,7 +274,7 @@ A harness of the write buffers and the crossbar alone, with 16 credits and a 14-
 Figure                                 Goal                            Run        Measured
 =====================================  ==============================  =========  ========
 ``bench_write_beats_per_cycle``        at least 3.5                    workload   3.72
-``bench_release_rate``                 at least 0.5 (slowest stream)   release    0.498
+``bench_release_rate``                 at least 0.5 (slowest stream)   release    0.500
 ``bench_max_ack_to_request_cycles``    at most 7                       latency    7
 ``bench_atomic_release_rate``          reported, bound 0.5 (block)     release    0.506
 =====================================  ==============================  =========  ========
@@ -533,11 +533,11 @@ We store states with each slice's counters turned back by its ack count, which i
 Open points
 -----------
 
-- The saturated read release rate is exactly the required 0.5 per stream, with no margin. The sign-off bench run measured 0.498 for the slowest stream. Over seeds 1 to 8 the slowest stream gave 0.500 on five seeds and 0.498 on three, where a single cycle lost to a port collision in the window shows.
+- The saturated read release rate is exactly the required 0.5 per stream, with no margin. The sign-off bench run of the routed level's full sign-off measured 0.500 for the slowest stream, and an earlier one 0.498. Over seeds 1 to 8 the slowest stream gave 0.500 on five seeds and 0.498 on three, where a single cycle lost to a port collision in the window shows.
 - The first placement missed setup by 43.8 ps at SS with ideal clocks, in a loop between the ingress pin slots and the token stage's ready. Timing repair after the clock tree closed it by sizing (+1.8 ps with placement parasitics), so the RTL was not changed.
-- Insertion delay is 499.2 ps at SS on the clock tree database with placement parasitics, against 350 ps. The gated subtrees below the 88 clock gates and the delay buffers that balance the rest against them set it (runs, Clock tree).
+- Insertion delay is 555.6 ps at SS on the routed level of the current RTL with its extracted wires (499.2 ps on the first clock tree database with placement parasitics), against 350 ps. The gated subtrees below the clock gates and the delay buffers that balance the rest against them set it (runs, Clock tree; Detailed route and sign-off of the changed RTL).
 - The clock gates are clocked about 200 ps before the registers that compute their enables, so their enable paths are the tightest setup paths. Repair on the global route's parasitics met setup with 0.7 ps to spare (runs, table row 7), and the release loop into the order queues' head clock gates was the worst path before it.
-- Hold was met at FF after the global route (+5.0 ps) once the scan chains were restitched along the clock tree, which cut the hold buffers from about 16,000 to 5,891 (runs, Scan restitch). On the extracted routed layout, sign-off reads setup -18.9 ps at SS and hold -13.8 ps at FF, which the timing ECO is meant to repair (runs, First sign-off of the routed level).
-- Gate-level simulation fails in four runs from some random and all-ones starts, while every run passes on the RTL. Either state that reset does not set or an SRAM word read before it is written reaches the outputs. This is a failing test, and an RTL change that it calls for is allowed after freeze.
-- The clock gates' scan enable pins see about 6 ns of slew, since the flow holds their net constant and never buffers it.
+- Hold was met at FF after the global route (+5.0 ps) once the scan chains were restitched along the clock tree, which cut the hold buffers from about 16,000 to 5,891 (runs, Scan restitch); the current flow, with its port balance and leaf split, puts in about 13,800. On the extracted routed layout of the current RTL, sign-off reads setup -40.5 ps at SS and hold -28.5 ps at FF at 1,076 endpoints. The timing ECO repairs both on the extracted wires, but its detailed route does not converge yet (runs, Detailed route and sign-off of the changed RTL).
+- Gate-level simulation failed in four runs from some random and all-ones starts on the first routed level. The causes were a race in the testbench's traffic wait and the order queue's handling of a compare-and-swap beat held through a core reset, the one RTL change after freeze (runs, Fixes after the first sign-off). It now passes 24 of 24 on the synthesized and final netlists.
+- The clock gates' scan enable pins saw about 6 ns of slew on the first routed level, since the flow held their net constant; the clock tree stage now buffers it. The routed level of the current RTL misses the slew limit at 129 pins at SS, mostly on the crossbar's data logic and at the inputs of clock leaf split buffers.
 - Power passed sign-off's check on the routed layout with the specification's 2 mW per SRAM macro, so power and IR drop are estimates.
