@@ -92,3 +92,22 @@ proc scan_twin {inst} {
   if {[string first {$} $leaf] < 0 && ![regexp {^_[0-9]+_$} $leaf]} { return "" }
   return SDFHx${drive}_ASAP7_75t_$vt
 }
+
+# Cut resistances for extraction. The technology LEF gives the cut layers no resistance, so the
+# extractor would count every via as 0 ohm; the platform's RC settings give one value a cut
+# (in kohm), which is set on the layers before extract_parasitics.
+proc set_cut_resistances {} {
+  global platform_dir
+  set settings [open $platform_dir/setRC.tcl]
+  set count 0
+  foreach line [split [read $settings] \n] {
+    if {![regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line -> layer kohm]} continue
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} { error "setRC.tcl names cut layer $layer, which the technology lacks" }
+    $tech_layer setResistance [expr {$kohm * 1000.0}]
+    incr count
+  }
+  close $settings
+  if {$count == 0} { error "no via resistance found in $platform_dir/setRC.tcl" }
+  return $count
+}

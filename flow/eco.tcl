@@ -15,12 +15,9 @@ proc slack_line {label} {
 }
 
 # PARASITICS FROM THE ROUTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/5_3_eco_extracted.spef
-write_spef $spef
-foreach corner {slow fast} { read_spef -corner $corner $spef }
-file delete $spef
+# They come from a session of their own (eco_extract.tcl), since an extraction in this session
+# would reorder the wires that the detailed route below keeps.
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco_routed.spef }
 set report [open $build_dir/reports/5_3_eco.rpt w]
 puts $report [slack_line "routed"]
 puts [slack_line "routed"]
@@ -161,6 +158,9 @@ proc nets_in_message {message} {
   }
   return [dict values $nets]
 }
+
+# The repaired and legalized database is kept, so that a new detailed route can start here.
+write_db $build_dir/5_3_eco_placed.odb
 
 # DETAILED ROUTE AND FILL
 # The main route left its last few violations from its eighth pass on, so the ECO's route stops

@@ -141,8 +141,13 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs
 # the routed database of this flow its repair met setup and hold, but its detailed route did
 # not converge (2.55 million violations 30% into its first pass), so the final database does
 # not take its output.
-$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_balance.tcl $(FLOW_DIR)/clock_leaf_split.tcl $(COMMON) $(FLOW_SDC))
+$(BUILD_DIR)/eco_extract.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_DIR)/eco_extract.tcl $(COMMON))
+$(BUILD_DIR)/5_3_eco_routed.spef: $(BUILD_DIR)/eco_extract.inputs
+	$(call STAGE,$(FLOW_DIR)/eco_extract.tcl,5_3_eco_extract)
+
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_3_eco_routed.spef FORCE
+	$(call stamp_inputs,$< $(BUILD_DIR)/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_balance.tcl $(FLOW_DIR)/clock_leaf_split.tcl $(COMMON) $(FLOW_SDC))
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.inputs
 	$(call STAGE,$(FLOW_DIR)/eco.tcl,5_3_eco,$(ROUTE_THREADS))
 

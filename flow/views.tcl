@@ -7,6 +7,7 @@ set views $build_dir/views
 write_abstract_lef -bloat_occupied_layers $views/yacuiba_iou.lef
 
 # PARASITICS
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/yacuiba_iou.spef

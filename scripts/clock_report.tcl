@@ -41,6 +41,7 @@ if {[catch {
     set source "read from $spef at both corners"
   } elseif {$routed} {
     set extracted [file rootname $::env(REPORT_FILE)].spef
+    set_cut_resistances
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $extracted
