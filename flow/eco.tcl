@@ -103,23 +103,16 @@ foreach name [dict keys $before] {
 puts $report "cells new, resized or moved: $changed_cells; removed: $removed; nets routed again: [dict size $touched] ($cleared had wires)"
 global_route -end_incremental
 
-# The detailed router takes every net that has a guide as a net to route, and an existing wire
-# as an obstacle of its own net: with the guides of all nets left in, it routed every net again
-# over its old wire (2.4 million violations 30% into its first pass). Only the nets routed again
-# keep their guides, so the router takes up those alone.
+# The detailed router routes every net that has a guide and keeps the wires of nets without
+# one. Only the nets routed again keep their guides, so that the router takes up those alone.
 # The cleared guides are kept aside, so that a net which must be routed again after all gets
 # its guides back.
+source flow/eco_routing.tcl
 set unguided 0
 set saved_guides [dict create]
 foreach net [[block] getNets] {
   if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    dict set saved_guides [$net getId] $guides
+    dict set saved_guides [$net getId] [guide_list $net]
     $net clearGuides
     incr unguided
   }
@@ -131,32 +124,8 @@ proc reroute_nets {nets} {
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    if {![dict exists $saved_guides [$net getId]]} continue
-    foreach guide [dict get $saved_guides [$net getId]] {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-    }
+    if {[dict exists $saved_guides [$net getId]]} { guides_restore $net [dict get $saved_guides [$net getId]] }
   }
-}
-
-# Nets named in a router error: every word of the message that is a pin, a port or a net.
-proc nets_in_message {message} {
-  set nets [dict create]
-  foreach word [split $message " \t\n(),"] {
-    set word [string trimright $word ".:"]
-    if {$word eq ""} continue
-    set net NULL
-    set iterm [[block] findITerm $word]
-    if {$iterm ne "NULL"} {
-      set net [$iterm getNet]
-    } elseif {[set bterm [[block] findBTerm $word]] ne "NULL"} {
-      set net [$bterm getNet]
-    } else {
-      set net [[block] findNet $word]
-    }
-    if {$net ne "NULL" && $net ne ""} { dict set nets [$net getId] $net }
-  }
-  return [dict values $nets]
 }
 
 # The repaired and legalized database is kept, so that a new detailed route can start here.

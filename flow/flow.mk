@@ -113,7 +113,7 @@ check-floorplan:
 cts: $(BUILD_DIR)/4_cts.odb
 route-global: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
-eco: $(BUILD_DIR)/5_3_eco.odb
+eco: $(BUILD_DIR)/5_4_eco_reroute.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -137,21 +137,26 @@ $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_detail.tcl,5_2_route,$(ROUTE_THREADS))
 
-# The timing ECO repairs on extracted parasitics and routes again only the nets it touched. On
-# the routed database of this flow its repair met setup and hold, but its detailed route did
-# not converge (2.55 million violations 30% into its first pass), so the final database does
-# not take its output.
+# The timing ECO repairs on extracted parasitics and routes again only the nets it touched. The
+# extraction runs in a session of its own, since it reorders the wires that the ECO keeps. The
+# ECO's route can end with markers between a net it routed and a wire it kept; the reroute stage
+# routes the nets of those markers again. The final database takes its output.
 $(BUILD_DIR)/eco_extract.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/eco_extract.tcl $(COMMON))
 $(BUILD_DIR)/5_3_eco_routed.spef: $(BUILD_DIR)/eco_extract.inputs
 	$(call STAGE,$(FLOW_DIR)/eco_extract.tcl,5_3_eco_extract)
 
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_3_eco_routed.spef FORCE
-	$(call stamp_inputs,$< $(BUILD_DIR)/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_balance.tcl $(FLOW_DIR)/clock_leaf_split.tcl $(COMMON) $(FLOW_SDC))
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.inputs
+	$(call stamp_inputs,$< $(BUILD_DIR)/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_routing.tcl $(FLOW_DIR)/port_balance.tcl $(FLOW_DIR)/clock_leaf_split.tcl $(COMMON) $(FLOW_SDC))
+$(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/reports/5_3_eco_drc.rpt &: $(BUILD_DIR)/eco.inputs
 	$(call STAGE,$(FLOW_DIR)/eco.tcl,5_3_eco,$(ROUTE_THREADS))
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
+$(BUILD_DIR)/eco_reroute.inputs: $(BUILD_DIR)/5_3_eco.odb FORCE
+	$(call stamp_inputs,$< $(BUILD_DIR)/reports/5_3_eco_drc.rpt $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/eco_reroute.tcl $(FLOW_DIR)/eco_routing.tcl $(COMMON))
+$(BUILD_DIR)/5_4_eco_reroute.odb: $(BUILD_DIR)/eco_reroute.inputs
+	$(call STAGE,$(FLOW_DIR)/eco_reroute.tcl,5_4_eco_reroute,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_4_eco_reroute.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/finish.tcl $(COMMON))
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/final.inputs
 	$(call STAGE,$(FLOW_DIR)/finish.tcl,6_final)

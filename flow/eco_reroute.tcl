@@ -1,0 +1,68 @@
+source flow/common.tcl
+source flow/eco_routing.tcl
+read_db $build_dir/5_3_eco.odb
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+
+# ROUTING AGAIN THE NETS OF THE ECO ROUTE'S LAST VIOLATIONS
+# The ECO's detailed route keeps the wires of every net it was not asked to route, and some of
+# its last markers lie between such a wire and a net that it routed (181 shorts on M2 held from
+# its fifth pass to its twentieth on the first routed ECO). Every net that a marker names loses
+# its wire and gets its guides back, from this database where it has them and from the main
+# route's database where not; every other net keeps its wire and has no guide, so the router
+# takes up those nets alone. Up to three rounds, each on the markers of the one before. The
+# ECO's route held its count from its fifth pass on, so a round stops after eight passes and
+# the next one takes up its markers' nets afresh.
+set guide_db [odb::dbDatabase_create]
+odb::read_db $guide_db $build_dir/5_2_route.odb
+set guide_block [[$guide_db getChip] getBlock]
+
+set report [open $build_dir/reports/5_4_eco_reroute.rpt w]
+lassign [drc_report_nets $build_dir/reports/5_3_eco_drc.rpt] markers nets unnamed
+puts $report "ECO route: $markers markers, [llength $nets] nets named, $unnamed markers that name no net"
+puts "ECO route: $markers markers, [llength $nets] nets named, $unnamed markers that name no net"
+
+remove_fillers
+set saved_guides [dict create]
+set round 0
+while {$markers && $round < 3} {
+  incr round
+  if {$unnamed} { puts $report "round $round: $unnamed markers name no net and are left to the router" }
+  set chosen [dict create]
+  foreach net $nets { dict set chosen [$net getId] 1 }
+  # Guides off every routed net that is not chosen, kept aside for a later round.
+  foreach net [[block] getNets] {
+    if {[dict exists $chosen [$net getId]] || ![llength [$net getGuides]]} continue
+    dict set saved_guides [$net getId] [guide_list $net]
+    $net clearGuides
+  }
+  set from_main 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {[llength [$net getGuides]]} continue
+    if {[dict exists $saved_guides [$net getId]]} {
+      guides_restore $net [dict get $saved_guides [$net getId]]
+    } else {
+      set main_net [$guide_block findNet [$net getName]]
+      if {$main_net eq "NULL" || ![llength [$main_net getGuides]]} {
+        close $report
+        error "net [$net getName] has no guide in this database nor in the main route's"
+      }
+      guides_restore $net [guide_list $main_net]
+      incr from_main
+    }
+  }
+  puts $report "round $round: [llength $nets] nets lose their wires ($from_main take the main route's guides)"
+  set drc_file $build_dir/reports/5_4_eco_reroute_drc_$round.rpt
+  detailed_route -droute_end_iter 8 -or_seed 1 -verbose 1 -output_drc $drc_file
+  lassign [drc_report_nets $drc_file] markers nets unnamed
+  puts $report "round $round: $markers markers left, [llength $nets] nets named, $unnamed markers that name no net"
+  puts "round $round: $markers markers left"
+}
+puts $report "markers left: $markers"
+close $report
+
+filler_placement [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+check_placement -verbose
+global_connect
+write_db $build_dir/5_4_eco_reroute.odb
