@@ -57,8 +57,9 @@ proc find_net_unescaped {name} {
 }
 
 # The router's violation report: one "violation type:" line a marker, then its sources
-# ("srcs: net:NAME ..."). Returns the marker count, the nets named and the markers that name no
-# net. A line of another form, or a net name that the database lacks, stops the stage.
+# ("srcs: net:NAME ..."). Returns the marker count, the signal nets named and the markers that
+# name no signal net. A line of another form, or a net name that the database lacks, stops the
+# stage.
 proc drc_report_nets {file} {
   if {![file exists $file]} { error "router violation report $file does not exist" }
   set in [open $file]
@@ -77,6 +78,8 @@ proc drc_report_nets {file} {
         if {![regexp {^net:(.+)$} $source -> name]} continue
         set net [find_net_unescaped $name]
         if {$net eq "NULL"} { close $in; error "router violation report names net $name, which the database lacks" }
+        # A supply net is special wiring, which the router does not take up.
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         dict set nets [$net getId] $net
         set named 1
       }
