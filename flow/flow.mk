@@ -196,3 +196,13 @@ $(VIEWS_DIR)/yacuiba_iou.lef $(VIEWS_DIR)/yacuiba_iou.spef $(VIEWS_DIR)/yacuiba_
 $(VIEWS_DIR)/yacuiba_iou_%.lib: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/yacuiba_iou.spef $(FLOW_DIR)/timing_model.tcl
 	cd $(FLOW_ROOT) && VIEW_CORNER=$* BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD_DIR)/logs/7_model_$*.log $(FLOW_DIR)/timing_model.tcl
+
+# TIMING OF A ROUTED DATABASE
+# The flow's own timing of a routed database on its extracted wires, written to
+# reports/timing_NAME.rpt; it judges nothing.
+TIMING_DB ?= $(BUILD_DIR)/6_final.odb
+.PHONY: timing-report
+timing-report:
+	cd $(FLOW_ROOT) && BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) REPORT_DB=$(abspath $(TIMING_DB)) \
+	  REPORT_FILE=$(BUILD_DIR)/reports/timing_$(basename $(notdir $(TIMING_DB))).rpt \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(FLOW_DIR)/report_routed.tcl
