@@ -84,3 +84,12 @@ min = 0.5
 [[goal]]
 figure = "bench_max_ack_to_request_cycles"
 max = 7
+
+# OUTLINE
+# Fixed at RTL freeze: 14,021 um2 of scan-netlist standard cells and 9,983 um2 of SRAM macros
+# at 47% starting utilization, 1.5 wide to 1 high, give a core of about 277.3 x 184.1 um and a
+# die of about 279.5 x 186.3 um (52,072 um2).
+
+[[goal]]
+figure = "die_area_um2"
+max = 52100
