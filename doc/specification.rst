@@ -3,7 +3,7 @@ Yacuiba-IOU specification
 
 Yacuiba-IOU is the ingress ordering unit of one host port of the accelerator's host memory aperture. It takes four ingress streams from the PCIe transaction layer and delivers them to the 16 L2 slice ports of the fabric. Posted writes are cut at interleave boundaries, hashed to a slice, stamped with a per-slice sequence token and switched through a 4x16 crossbar. A read or atomic waits in its stream's ordering queue until all writes that came before it in the stream have been acknowledged by their slices. The accelerator has two of these blocks, one per x16 host port, and each is built at full size.
 
-The block is flat, in ASAP7, with nine SRAM macros and about 86,000 cells in its first synthesis. The core clock ``clk`` runs at 850 MHz (1.176 ns) and the configuration ring clock ``ring_clk`` at 100 MHz. Pins, protocols and registers are given in the interface specification, and this note covers how the block meets them, its floorplan and its clocking. ``W`` is ``TOKEN_WIDTH``, which is 6.
+The block is flat, in ASAP7, with nine SRAM macros and about 86,000 cells in its first synthesis. It has no lower level, so every path is timed in one flat run with no budget at a partition boundary, and the 3% IR-drop limit belongs to the block alone instead of being shared out between levels. The core clock ``clk`` runs at 850 MHz (1.176 ns) and the configuration ring clock ``ring_clk`` at 100 MHz. Pins, protocols and registers are given in the interface specification, and this note covers how the block meets them, its floorplan and its clocking. ``W`` is ``TOKEN_WIDTH``, which is 6.
 
 The state that a per-cycle decision reads is kept in flops, and the bulk sits behind a pointer. The per-slice age order of the write buffers and the heads of the ordering queues are flops. Write data stays in buffer entries that are read by pointer, and snapshots, headers and atomic operands are held in SRAM.
 
@@ -500,7 +500,7 @@ Logic and clock at the workload's activity       40 to 60
 Total                                            58 to 78
 ===============================================  ==============
 
-Over about 0.048 mm2 this is 1.2 to 1.6 W/mm2. The SRAM figure is the specification's assumption on typical-only views, and the logic figure is a planning estimate until power is computed from the workload run's activity. The M8 and M9 straps are the block's supply pins. The block is flat. Its 3% (about 19 mV at 0.63 V) is measured from the straps and not shared with a lower level. IR drop has not been computed yet.
+Over about 0.048 mm2 this is 1.2 to 1.6 W/mm2. The SRAM figure is the specification's assumption on typical-only views, and the logic figure is a planning estimate until power is computed from the workload run's activity. The M8 and M9 straps are the block's supply pins. Its 3% (about 19 mV at 0.63 V) is measured from the straps. IR drop has not been computed yet.
 
 Model checking
 --------------
