@@ -10,77 +10,78 @@ The state that a per-cycle decision reads is kept in flops, and the bulk sits be
 Units
 -----
 
-The top module ``yacuiba_iou`` holds the units below. Per-stream units sit under ``g_stream[k]``, k = 0 to 3. Counts are for all copies of a unit. The plan columns are the planning budget at W = 8. The measured columns are the W = 6 netlist of the run record "First synthesis and the token width", before scan, repeaters, hold buffers and the clock tree.
+The top module ``yacuiba_iou`` holds the units below. Per-stream units sit under ``g_stream[k]``, k = 0 to 3. Counts are for all copies of a unit, taken from the W = 6 netlist of the first synthesis before scan, repeaters, hold buffers and the clock tree (runs, First synthesis and the token width). They are the planned size of the block, 85,880 cells with the nine macros. The last column is the estimate made at W = 8 before the RTL was written, which the first synthesis replaced.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 6 40 8 8 8 8
+   :widths: 22 6 40 8 8 8
 
    * - Unit (instance)
      - Copies
      - Function
-     - Plan cells
-     - Plan flops
-     - Cells, W = 6
-     - Flops, W = 6
+     - Cells
+     - Flops
+     - Estimate
    * - ``iou_ingress`` (``u_ingress``)
      - 4
      - pin slots, beat checks, write split at the granule, slice hash (granule and hash latched per request)
-     - 6,000
-     - 1,900
      - 6,812
      - 2,672
+     - 6,000
    * - ``iou_token`` (``u_token``)
      - 4
      - 16 issue counters, token stamping, stalls, event register to the order queue
-     - 2,000
-     - 600
      - 6,248
      - 728
+     - 2,000
    * - ``iou_write_buffer`` (``u_write_buffer``)
      - 4
      - 8 beat entries, per-slice age order, entry read by pointer
-     - 15,000
-     - 7,100
      - 17,292
      - 7,296
+     - 15,000
    * - ``iou_crossbar`` (``u_crossbar``)
      - 1
      - per-port round-robin grant, per-stream accept, credit counters, link up, 16 output stages, ack and credit input registers
-     - 17,000
-     - 3,850
      - 22,425
      - 3,993
+     - 17,000
    * - ``iou_order_queue`` (``u_order_queue``)
      - 4
      - issue copy, ack counters, snapshot and header SRAMs, head FIFO, release, staging slots
-     - 8,000
-     - 3,200
      - 25,106
      - 3,168
+     - 8,000
    * - ``iou_atomic_store`` (``u_atomic_store``)
      - 1
      - operand gather, shared operand SRAM, two beat registers per stream
-     - 3,000
-     - 1,550
      - 6,924
      - 2,575
+     - 3,000
    * - ``iou_ring_node``, ``iou_config``
      - 1
      - ring protocol, registers, status, register handshake across the clock domains
-     - 2,000
-     - 700
      - 899
      - 151
-   * - Total
+     - 2,000
+   * - Total, with wrappers and macros
      -
      -
-     - 53,000
-     - 18,900
      - 85,880
      - 20,593
+     - about 53,000
 
-The same run measured 93,425 cells at W = 8. The W-dependent part is 7,545 cells against the 1,800 of the plan, because every order queue holds per-slice issue and ack counters, outstanding counts and the head's ``reached`` and ``next`` flags, and each grows with W. W was set to 6 on that count. At 6 bits a stream holds up to 63 write pieces outstanding per slice, well above what 16 credits and the acknowledgment latency keep in flight. The order queue and the token stage came out three to four times over their budgets and the atomic store twice. No unit was cut, because each register serves a rule of this specification. Repeaters, hold buffers and the clock tree are expected to add about 15% after placement.
+Flops came out about 9% above the estimate of 18,900, so most of the growth is logic. No unit was cut, because each register serves a rule of this specification. The units grew for these reasons:
+
+- The order queue evaluates the release rule for all 16 slices in every cycle. Per slice that is the echoed token against ``ack[s]``, the outstanding and stall tests, the window test of an arriving snapshot and the next-acknowledgment compares of both head FIFO entries, with ``ack[s] + 1`` and ``ack[s] + 2`` beside them. These are about a dozen W-bit compares and adders per slice, where the estimate had one compare.
+- The token stage passes the 208 bits of each beat's header, data and byte enables straight through to both the write buffer and the atomic store. Synthesis keeps the hierarchy, so it puts a buffer on each of these 416 output bits, which is about a third of the unit. The marker's 64-bit header also rides in the event register, so that the order queue can store it without a path of its own.
+- The crossbar holds the 16 output multiplexers and registers of the estimate. The synthesis of the current RTL (runs, Clock gates higher in the tree) adds about 2,700 buffers and 4,300 inverters to them, and the estimate allowed for neither.
+- The ingress unit has three pin slots per stream in place of one skid register, so that ``ingressK_ready`` comes from a flop and the pins see only flops (see Ingress).
+- The atomic store keeps two 208-bit beat registers and a gather register per stream, so that a 128-bit compare-and-swap holds both beats and a release never waits for the shared operand SRAM. The estimate had one 256-bit staging register per stream.
+- The write buffer has about the flops of the estimate, and its eight-way read select and per-slice age order came out about 15% above it.
+- The ring node and configuration came out at less than half the estimate, with 16-bit ring words and five registers.
+
+The same run measured 93,425 cells at W = 8. The W-dependent part is 7,545 cells against the 1,800 of the estimate, because every order queue holds per-slice issue and ack counters, outstanding counts and the head's ``reached`` and ``next`` flags, and each grows with W. W was set to 6 on that count. At 6 bits a stream holds up to 63 write pieces outstanding per slice, well above what 16 credits and the acknowledgment latency keep in flight. After placement, the routed level of the current flow holds 100,945 standard cells with scan, repeaters, hold buffers and the clock tree, about 18% above the 85,815 standard cells of its synthesized netlist (runs, Clock gates higher in the tree).
 
 Reset synchronizers (``u_core_reset``, ``u_ring_reset``), data synchronizers, clock gates and SRAMs are reached only through their wrappers: ``iou_reset_sync``, ``iou_sync``, ``iou_clock_gate``, and ``iou_sram_256x128``, ``iou_sram_256x64`` and ``iou_sram_64x256``, each holding its kit macro as ``u_macro``.
 

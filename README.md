@@ -12,7 +12,7 @@ The design is **not signed off**. The flow runs from RTL to a routed GDS and the
 | Sustained write intake, uniform hash, 256 B granule | at least 3.5 beats per cycle | 3.72 | testbench workload run, sign-off bench stage |
 | Read releases per stream, snapshots reached | at least 0.5 per cycle | 0.500, exactly at the limit | testbench release run, sign-off bench stage |
 | Acknowledgment to released request | at most 7 cycles | 7 | testbench latency run, sign-off bench stage |
-| Planned size | about 50,000 cells (ceiling 100,000) | 85,880 synthesized | runs: First synthesis and the token width |
+| Planned size | 85,880 cells at TOKEN_WIDTH 6, macros included | 85,815 standard cells and 9 macros, current RTL | runs: First synthesis and the token width; sign-off size check, current flow |
 | TOKEN_WIDTH | 6 to 8 | 6 | runs: First synthesis and the token width |
 | Core clock at SS, 0.63 V, 100 C with OCV | 1.176 ns | WNS -21.7 ps, 13 endpoints, extracted (open; SRAM paths are estimates) | sign-off slack check, current flow |
 | Hold at FF | met | WNS -9.8 ps, 11 endpoints, all scan shift paths, extracted (open) | sign-off slack check, current flow |
@@ -26,6 +26,8 @@ The design is **not signed off**. The flow runs from RTL to a routed GDS and the
 | Detailed route | no violation | 0 after 10 passes | runs: Clock gates higher in the tree |
 | DRC and LVS | clean | both pass (DRC on sampled windows) | sign-off drc and lvs checks, current flow |
 | Static IR drop | at most 3% per rail | 0.68% on VDD, 0.48% on VSS (estimate: SRAM power from the specification) | sign-off ir check, current flow |
+
+The planned size is the netlist of the first synthesis, which replaced an estimate of about 53,000 cells made before the RTL was written. No unit was cut. Per unit it holds 25,106 cells in the order queues (estimate 8,000), 22,425 in the crossbar (17,000), 17,292 in the write buffers (15,000), 6,924 in the atomic store (3,000), 6,812 in the ingress units (6,000), 6,248 in the token stages (2,000) and 899 in the ring node and configuration (2,000). The order queues evaluate about a dozen W-bit compares and adders per slice in every cycle for the release rule, where one compare was estimated. The token stages pass 416 beat bits straight through to the write buffer and the atomic store, and each gets a buffer because synthesis keeps the hierarchy. In the crossbar, synthesis of the current RTL adds about 7,000 buffers and inverters to the output multiplexers and registers. The ingress units hold three pin slots per stream in place of one skid register, and the atomic store two beat registers and a gather register per stream in place of one staging register. The write buffers came out about 15% above the estimate, and the ring node and configuration below it. The specification, Units, gives the table and the reasons.
 
 ## RTL freeze
 
