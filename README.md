@@ -40,6 +40,7 @@ The documents are in doc/, in reStructuredText:
 - Yacuiba-IOU specification: the block, its floorplan and its clocking
 - Yacuiba-IOU interface: pins, protocols and registers, enough to verify from
 - Design review: the review of the plan and where each finding is covered
+- Yacuiba-IOU integration notes: pin map, port budgets and clock latency, resets and bring-up, the configuration ring, scan, power, routing over the block and the hand-off views
 
 runs/ holds the table of runs and a record of each run that decided something.
 
