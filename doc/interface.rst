@@ -127,6 +127,8 @@ Credits
 
 Every beat at a slice port costs one credit. Each port keeps a 5-bit credit counter, zero after a core reset. A receiver must hold a buffer of 16 to 31 beats and, once ``sliceNN_req_link_up`` is high, return that many initial credits, one per cycle at most, followed by one credit for every beat it frees. 16 credits are needed to cover the credit loop at full rate. A credit that arrives while the counter is at 31 is dropped and latched in ``ERROR``. When several ports overflow in one cycle, the lowest port is reported.
 
+A port with beats waiting goes on sending until it has used every credit it holds, but this interface gives no bound on how soon. A stream keeps its write beats for all 16 ports in one buffer, and beats waiting at a port without credits (or at a slow receiver) can fill it. The stream then takes no further beat, for any port, until that port gets credits back.
+
 Link up and core reset
 ~~~~~~~~~~~~~~~~~~~~~~
 

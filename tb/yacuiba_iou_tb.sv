@@ -1959,6 +1959,9 @@ module yacuiba_iou_tb;
     ring_expect(REG_ERROR, 32'h0);
   endtask
 
+  localparam int DRY_DEADLINE = 800;   // about ten credit loops of the slow port
+  int dry_worst = 0;
+
   task automatic test_credits();
     receivers(16, 4, 2, 4, 4);
     for (int slice = 8; slice < 16; slice++)
@@ -1980,18 +1983,33 @@ module yacuiba_iou_tb;
     wait_traffic(8000, "credit starvation");
 
     // every port in turn runs dry with beats waiting for it
+    // The stream can still be busy with beats for other ports, the slow port 4
+    // among them, and its storage is shared by all its ports, so the time to run
+    // dry has no fixed bound and only a deadline is checked.
     for (int slice = 0; slice < 16; slice++) begin
       int stream;
+      int start;
       stream = slice % 4;
       rx_credit_hold[slice] = 1;
       push_writes(stream, 3, slice, 16);
       push_writes((stream + 1) % 4, 2, ANY_SLICE, 0);
-      wait_cycles(70);
+      start = cycle;
+      while (rx_beats[slice] != rx_credits_returned[slice] && cycle - start < DRY_DEADLINE)
+        @(negedge clk);
+      if (rx_beats[slice] != rx_credits_returned[slice])
+        fail($sformatf("slice %0d took %0d beats against %0d credits in %0d cycles", slice, rx_beats[slice],
+                       rx_credits_returned[slice], DRY_DEADLINE));
+      if (cycle - start > dry_worst)
+        dry_worst = cycle - start;
+      wait_cycles(20);
+      if (expect_posted[slice][stream].size() == 0)
+        fail($sformatf("slice %0d ran dry with no beat of stream %0d waiting for it", slice, stream));
       if (rx_beats[slice] != rx_credits_returned[slice])
         fail($sformatf("slice %0d took %0d beats against %0d credits", slice, rx_beats[slice],
                        rx_credits_returned[slice]));
       rx_credit_hold[slice] = 0;
     end
+    $display("credits: every port ran dry with beats waiting, the slowest after %0d cycles", dry_worst);
     wait_traffic(4000, "ports running out of credits");
 
     // all traffic at ports with 31 credits
