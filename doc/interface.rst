@@ -77,6 +77,8 @@ Requests on one stream:
 
 A beat is illegal when op is 5 to 7, when a read has ``A[5:0] + length > 63``, or when an atomic has a length above 1, or a length of 1 and is not a compare-and-swap. An illegal beat is accepted and discarded, and the header error is latched in ``ERROR`` (see Registers). The beats around it are handled as if it had not been sent.
 
+The length of a posted write is never read. The block ends a write at its beat with ``last`` set and does not count its beats, so a write whose length field is above 15, or does not match its beat count, is not illegal. It is split, stamped and delivered like any other write, every beat with its header unchanged, and nothing is latched in ``ERROR``. The same holds for a write of more than 16 beats. Such a write breaks the rule above for the transmitter, and only the receiver can see it.
+
 Ingress protocol
 ----------------
 
@@ -125,7 +127,7 @@ An acknowledgment is counted only when something is outstanding for that stream 
 Credits
 ~~~~~~~
 
-Every beat at a slice port costs one credit. Each port keeps a 5-bit credit counter, zero after a core reset. A receiver must hold a buffer of 16 to 31 beats and, once ``sliceNN_req_link_up`` is high, return that many initial credits, one per cycle at most, followed by one credit for every beat it frees. 16 credits are needed to cover the credit loop at full rate. A credit that arrives while the counter is at 31 is dropped and latched in ``ERROR``. When several ports overflow in one cycle, the lowest port is reported.
+Every beat at a slice port costs one credit. Each port keeps a 5-bit credit counter, zero after a core reset. A receiver must hold a buffer of 16 to 31 beats and, once ``sliceNN_req_link_up`` is high, return that many initial credits, one per cycle at most, followed by one credit for every beat it frees. 16 credits are needed to cover the credit loop at full rate. A credit that arrives while the counter is at 31 is dropped and latched in ``ERROR``.
 
 A port with beats waiting goes on sending until it has used every credit it holds, but this interface gives no bound on how soon. A stream keeps its write beats for all 16 ports in one buffer, and beats waiting at a port without credits (or at a slow receiver) can fill it. The stream then takes no further beat, for any port, until that port gets credits back.
 
@@ -231,7 +233,11 @@ Address  Name                Access  Fields (reset value)
 
 A stream is drained when it holds no beat in its ingress registers and no beat of a partly received request, its write buffer, ordering queue, head FIFO, staging slots and operand registers are empty, and every issue count equals its acknowledged count. A write to ``INTERLEAVE`` while any stream is enabled or not drained is refused with status 3 and changes nothing. Before a granule change, software disables every stream and waits until ``STATUS`` shows all four drained.
 
-``ERROR`` latches the first event of each kind with its details. Writing 1 to a kind's valid bit clears that kind.
+``ERROR`` latches the first event of each kind with its details, and each kind is kept and cleared on its own. Writing 1 to a kind's valid bit clears that kind. For each kind:
+
+- While a kind is latched, later events of that kind are lost. Nothing counts them, and the clear does not bring them back.
+- An event in the cycle in which the clear takes effect is latched, so the kind reads valid again after the clear.
+- Of the events of one kind whose beats, acknowledgments or credits are sampled at one ``clk`` edge, the one with the lowest number is latched. For header errors that is the lowest stream. For dropped acknowledgments it is the lowest stream and, within that stream, the lowest slice, and the reason is that acknowledgment's. For credit errors it is the lowest port.
 
 ======  ====================================================================================
 Bits    Field

@@ -28,11 +28,11 @@ class StreamWriter:
             return 0xFFFF
         return self.rng.randrange(1, 1 << 16)
 
-    def write(self, address, count):
+    def write(self, address, count, length=None):
         tag = self.next_tag()
         for index in range(count):
             last = int(index == count - 1)
-            hdr = encode(model.OP_WRITE, last, count - 1, tag, address + 16 * index)
+            hdr = encode(model.OP_WRITE, last, count - 1 if length is None else length, tag, address + 16 * index)
             self.beats.append(Beat(self.stream, hdr, self.byte_enables(), self.rng.getrandbits(128)))
 
     def read(self, address, length):
@@ -74,6 +74,8 @@ def interleave(writers, rng):
 
 def case_mixed():
     rng = random.Random(0x51CE)
+    # A second generator picks the length fields above 15, so the beats and their order stay as before.
+    length_rng = random.Random(0x1E46)
     hot_lines = [0x40000, 0x40100, 0x40200, 0x7F300, 0x123400, 0x1FFF00]
     writers = [StreamWriter(stream, rng) for stream in range(4)]
     for writer in writers:
@@ -82,7 +84,8 @@ def case_mixed():
             pick = rng.random()
             if pick < 0.45:
                 count = rng.randint(1, 16)
-                writer.write(line + 16 * rng.randrange(16), count)
+                length = length_rng.randint(16, 63) if length_rng.random() < 0.25 else None
+                writer.write(line + 16 * rng.randrange(16), count, length)
             elif pick < 0.65:
                 offset = rng.randrange(64)
                 writer.read(line + 64 * rng.randrange(4) + offset, rng.randrange(64 - offset))

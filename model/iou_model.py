@@ -41,6 +41,7 @@ def encode(op, last, length, tag, address):
     return op | (last << 3) | (length << 4) | (tag << 10) | (address << 18)
 
 
+# A write's length field is never read, so any value is legal and passes on unchanged.
 def is_illegal(header):
     if header.op >= 5:
         return True

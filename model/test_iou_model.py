@@ -86,6 +86,18 @@ class LegalityTest(unittest.TestCase):
         self.assertEqual(len(result.dropped), 4)
         self.assertEqual([len(entry.beats) for entry in result.ordered], [1, 2])
 
+    # The block ends a write at its last beat and never reads a write's length.
+    def test_write_length_above_15_is_passed_on(self):
+        beats = []
+        for length, count in ((16, 1), (40, 3), (63, 16), (31, 20)):
+            beats += [Beat(2, encode(model.OP_WRITE, int(index == count - 1), length, 7, 0x4000 + 16 * index),
+                           0xFFFF, index) for index in range(count)]
+        result = model.run(beats, granule=6)
+        self.assertEqual(result.dropped, [])
+        self.assertEqual([len(piece.beats) for piece in result.pieces], [1, 3, 16, 20])
+        self.assertEqual([beat.hdr for piece in result.pieces for beat in piece.beats], [beat.hdr for beat in beats])
+        self.assertEqual([piece.token for piece in result.pieces], [0, 1, 2, 3])
+
     def test_read_has_no_data(self):
         beat = Beat(0, encode(model.OP_READ, 1, 3, 9, 0x80), 0xFFFF, 0x1234)
         request = model.run([beat]).requests[(model.slice_of(0x80, 2, 0), 0, model.NON_POSTED)][0]

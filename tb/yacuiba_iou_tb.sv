@@ -284,6 +284,8 @@ module yacuiba_iou_tb;
   endfunction
 
   // MODEL OF THE INGRESS
+  int   illegal_cycle[4] = '{-1, -1, -1, -1};    // last illegal beat taken
+
   task automatic model_take(int stream, beat_t beat);
     logic [2:0] op;
     logic [45:0] address;
@@ -293,6 +295,7 @@ module yacuiba_iou_tb;
     address = header_address(beat.hdr);
 
     if (header_illegal(beat.hdr)) begin
+      illegal_cycle[stream] = cycle;
       if (!expected_error[8]) begin
         expected_error[8] = 1;
         expected_error[10:9] = 2'(stream);
@@ -665,7 +668,15 @@ module yacuiba_iou_tb;
     for (int slice = 0; slice < 16; slice++)
       stray_at_pins[slice] <= rx_extra_ack[slice];
 
+  // Of the acknowledgments dropped in one cycle, ERROR takes the lowest stream and
+  // then the lowest slice.
   function automatic void acknowledge();
+    int error_stream;
+    int error_slice;
+    bit error_reason;
+    error_stream = 4;
+    error_slice = 0;
+    error_reason = 0;
     for (int slice = 0; slice < 16; slice++) begin
       int stream;
       if (!ack_valid[slice] || !link_up[slice])
@@ -676,12 +687,17 @@ module yacuiba_iou_tb;
       if (acked[stream][slice] < issued[stream][slice] && ack_token[slice] == TOKEN_WIDTH'(acked[stream][slice])) begin
         acked[stream][slice]++;
         ack_cycle[stream][slice].push_back(cycle);
-      end else if (!expected_error[0]) begin
-        expected_error[0] = 1;
-        expected_error[2:1] = 2'(stream);
-        expected_error[6:3] = 4'(slice);
-        expected_error[7] = acked[stream][slice] == issued[stream][slice];
+      end else if (stream < error_stream) begin
+        error_stream = stream;
+        error_slice = slice;
+        error_reason = acked[stream][slice] == issued[stream][slice];
       end
+    end
+    if (error_stream < 4 && !expected_error[0]) begin
+      expected_error[0] = 1;
+      expected_error[2:1] = 2'(error_stream);
+      expected_error[6:3] = 4'(error_slice);
+      expected_error[7] = error_reason;
     end
   endfunction
 
@@ -788,6 +804,16 @@ module yacuiba_iou_tb;
     push_plan(stream, KIND_WRITE, 1, FIXED, address, beats, 3'd0, gap, pause_after);
   endfunction
 
+  // A write whose headers carry the given length field in place of its beat count.
+  function automatic void push_write_length(int stream, logic [45:0] address, int beats, int length);
+    logic [7:0] tag;
+    tag_counter[stream]++;
+    tag = 8'(tag_counter[stream]);
+    for (int beat = 0; beat < beats; beat++)
+      push_beat(stream, make_header(OP_WRITE, beat == beats - 1, 6'(length), tag, address + 46'(16 * beat)), 16'hFFFF,
+                random_data());
+  endfunction
+
   function automatic void push_read(int stream, logic [45:0] address, int gap = 0);
     push_plan(stream, KIND_READ, 1, FIXED, address, 1, 3'd0, gap);
   endfunction
@@ -845,6 +871,18 @@ module yacuiba_iou_tb;
     rx_extra_token[slice] = TOKEN_WIDTH'(token);
     @(negedge clk);
     rx_extra_ack[slice] = 0;
+  endtask
+
+  task automatic extra_acks(logic [15:0] ports, int streams[16]);
+    @(negedge clk);
+    for (int slice = 0; slice < 16; slice++) begin
+      rx_extra_ack[slice] = ports[slice];
+      rx_extra_stream[slice] = 2'(streams[slice]);
+      rx_extra_token[slice] = TOKEN_WIDTH'($urandom_range(TOKEN_SPAN - 1, 0));
+    end
+    @(negedge clk);
+    for (int slice = 0; slice < 16; slice++)
+      rx_extra_ack[slice] = 0;
   endtask
 
   task automatic extra_credit(int slice);
@@ -1838,20 +1876,33 @@ module yacuiba_iou_tb;
     ring_write(REG_ERROR, 32'h0000_0100);
     expected_error = 16'h0000;
 
-    // atomics with a length of 63 and of 2 between legal requests
+    // atomics with a length of 63, of 2 and of 3 to 62 between legal requests, each
+    // read back and cleared so that every one of them latches its own error
     push_write(1, random_address(), 2);
     push_beat(1, make_header(OP_FETCH_ADD, 1, 6'd63, 8'hE7, random_address()), 16'hFFFF, random_data());
     push_read(1, random_address());
+    check_header_error("fetch-add of length 63", 3'b011);
     push_beat(1, make_header(OP_SWAP, 1, 6'd2, 8'hE8, random_address()), 16'hFFFF, random_data());
     push_atomic(1, OP_FETCH_ADD, random_address());
+    check_header_error("swap of length 2", 3'b011);
     push_beat(1, make_header(OP_COMPARE_SWAP, 0, 6'd2, 8'hE9, random_address()), 16'hFFFF, random_data());
     push_compare_swap(1, random_address());
+    check_header_error("compare-and-swap of length 2 without last", 3'b011);
     push_beat(1, make_header(OP_COMPARE_SWAP, 1, 6'd63, 8'hEA, random_address()), 16'hFFFF, random_data());
     push_atomic(1, OP_SWAP, random_address());
+    check_header_error("compare-and-swap of length 63", 3'b011);
     push_beat(1, make_header(OP_SWAP, 1, 6'd63, 8'hEB, random_address()), 16'hFFFF, random_data());
+    push_beat(1, make_header(3'd6, 1, 6'd0, 8'hEF, random_address()), 16'hFFFF, random_data());
+    check_header_error("swap of length 63 followed by a reserved op", 3'b011);
     push_beat(1, make_header(OP_FETCH_ADD, 1, 6'd2, 8'hEC, random_address()), 16'hFFFF, random_data());
     push_write(1, random_address(), 1);
-    check_header_error("long atomics", 3'b011);
+    check_header_error("fetch-add of length 2", 3'b011);
+    for (int op = OP_FETCH_ADD; op <= OP_COMPARE_SWAP; op++) begin
+      push_beat(1, make_header(3'(op), 1, 6'($urandom_range(62, 3)), 8'hF0, random_address()), 16'hFFFF,
+                random_data());
+      push_atomic(1, OP_SWAP, random_address());
+      check_header_error($sformatf("op %0d of a length from 3 to 62", op), 3'b011);
+    end
 
     // a long atomic between the two beats of a compare-and-swap
     paired = random_address();
@@ -1864,6 +1915,21 @@ module yacuiba_iou_tb;
     ring_expect(REG_ERROR, 32'h0000_0700);
     ring_write(REG_ERROR, 32'h0000_0100);
     expected_error = 16'h0000;
+
+    header_errors_in_one_cycle();
+    ack_errors_in_one_cycle();
+
+    // writes whose length field is above 15, one of them 20 beats long
+    push_write_length(0, random_address(), 1, 16);
+    push_read(0, random_address());
+    push_write_length(0, random_address(), 3, 40);
+    push_write_length(2, random_address(), 16, 63);
+    push_write_length(2, random_address(), 20, 31);
+    push_read(2, random_address());
+    wait_traffic(2000, "writes with a length field above 15");
+    if (expected_error != 16'h0000)
+      fail($sformatf("bench model has ERROR %04h after writes with a length field above 15", expected_error));
+    ring_expect(REG_ERROR, 32'h0);
 
     // a credit at a port that already holds 31
     wait_cycles(40);
@@ -1883,6 +1949,75 @@ module yacuiba_iou_tb;
     credit_overflow_sweep();
     error_kept_by_other_writes();
     check_end_registers();
+  endtask
+
+  // Illegal beats taken in one cycle on every pair of streams and on all four. ERROR
+  // names the lowest stream, and a later illegal beat of a lower stream, taken while
+  // the first is latched, is lost.
+  task automatic header_errors_in_one_cycle();
+    for (int group = 0; group < 7; group++) begin
+      int streams[$];
+      int lowest;
+      logic [45:0] address;
+      case (group)
+        0: streams = '{1, 0};
+        1: streams = '{2, 0};
+        2: streams = '{3, 0};
+        3: streams = '{2, 1};
+        4: streams = '{3, 1};
+        5: streams = '{3, 2};
+        default: streams = '{3, 2, 1, 0};
+      endcase
+      lowest = streams[streams.size() - 1];
+      address = random_address();
+      foreach (streams[index])
+        push_beat(streams[index], make_header(3'd5, 1, 6'd0, 8'hD0, address), 16'hFFFF, random_data());
+      wait_traffic(2000, "illegal beats in one cycle");
+      foreach (streams[index])
+        if (illegal_cycle[streams[index]] != illegal_cycle[lowest])
+          fail($sformatf("illegal beats of streams %0d and %0d taken in cycles %0d and %0d, not in one", lowest,
+                         streams[index], illegal_cycle[lowest], illegal_cycle[streams[index]]));
+      if (lowest > 0) begin
+        push_beat(lowest - 1, make_header(3'd7, 1, 6'd0, 8'hD1, address), 16'hFFFF, random_data());
+        wait_traffic(2000, "illegal beat while one is latched");
+      end
+      check_header_error($sformatf("illegal beats of %0d streams in one cycle", streams.size()),
+                         {2'(lowest), 1'b1});
+    end
+  endtask
+
+  // Stray acknowledgments dropped in one cycle at two ports for two streams, then at
+  // every port. ERROR names the lowest stream and, within it, the lowest slice.
+  task automatic ack_errors_in_one_cycle();
+    int streams[16];
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [15:0] ports;
+      int first;
+      int second;
+      first = $urandom_range(15, 0);
+      second = (first + $urandom_range(15, 1)) % 16;
+      ports = (16'd1 << first) | (16'd1 << second);
+      streams[first] = $urandom_range(3, 0);
+      streams[second] = (streams[first] + $urandom_range(3, 1)) % 4;
+      extra_acks(ports, streams);
+      wait_cycles(4);
+      if (expected_error[2:1] != 2'(streams[first] < streams[second] ? streams[first] : streams[second]))
+        fail($sformatf("bench model has ERROR %04h after stray acknowledgments of streams %0d and %0d", expected_error,
+                       streams[first], streams[second]));
+      ring_expect(REG_ERROR, {16'h0, expected_error});
+      ring_write(REG_ERROR, 32'h0000_0001);
+      expected_error[7:0] = 8'h00;
+    end
+    for (int slice = 0; slice < 16; slice++)
+      streams[slice] = 3 - slice % 4;
+    extra_acks(16'hFFFF, streams);
+    wait_cycles(4);
+    if (expected_error[7:0] != 8'h99)
+      fail($sformatf("bench model has ERROR %04h after stray acknowledgments at every port", expected_error));
+    ring_expect(REG_ERROR, {16'h0, expected_error});
+    ring_write(REG_ERROR, 32'h0000_0001);
+    expected_error[7:0] = 8'h00;
+    ring_expect(REG_ERROR, 32'h0);
   endtask
 
   // A stray acknowledgment at every stream and slice, each read back and cleared.

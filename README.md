@@ -70,7 +70,6 @@ Open items are listed in signoff/pending. The layout figures above come from the
 - Passed in that run: goals, lock, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), power, IR drop, parasitics, macros, corners, routing and the constraint checks (sdc, constrained, exceptions); antenna has no rules in the kit. Its figures are recorded in runs/signoff.csv. The project's own checks in the same run: scan shift (16 chains, 20,583 flops), four-state reset and the floorplan report pass; the rule report fails on clock trunk wires below M6 and the clock report on insertion delay.
 - Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic (sign-off's mutants check, first on the testbench of commit 71260d8 and again in that run). The last survivor, the ring node's response synchronizer with its first stage on the inverted clock, is now caught by the testbench's check of the ring response time that the interface states.
 - Known testbench weaknesses:
-  - `ERROR` keeps only its first event, so of the seven atomics with a length above 1 in the errors run, two are checked for the error they latch and all seven for their discard. Lengths 3 to 62 come only from the mixed case file (length 3, compare-and-swap only).
-  - The interface does not say how a posted write with a length field above 15 is treated, nor which stream `ERROR` names when header errors on two streams are taken in one cycle; the testbench sends no such write and takes the lowest stream.
+  - An event in the cycle in which its kind's clear takes effect is not placed by the testbench, because that cycle moves with the phase of the two clocks. The interface's rule for it (the event is latched) is read from the RTL and not checked.
   - The ring response time is checked on single requests only (the `access` path of the ring master), not behind forwarded traffic, and only at 850 MHz.
 - Open, each in signoff/pending: setup (-21.7 ps, 13 endpoints) and hold (-9.8 ps, 11 scan shift endpoints) on the extracted layout, slew at 140 pins (worst 391.3 ps on the crossbar's data logic), clock pin slew at TT (209.1 ps at 85 pins against 60), clock insertion delay (419.1 ps against 350), and 15,383 clock trunk shapes below M6 laid by the detailed router. The ECO stage exists for the first three, but has not run on this level.
