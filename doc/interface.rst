@@ -182,9 +182,7 @@ Word   Contents
 
 Every word passes through the node's forwarding register, one cycle from ``ring_in`` to ``ring_out``. A request frame with a hop count of zero is taken by the node at its first word and not forwarded, and ``ring_out_valid`` is low for its words. A taken frame that ends short is dropped and makes no access. Any other request is forwarded with its hop count decremented (modulo 256), and so is a request with a hop count of zero that arrives while the node is still busy with an earlier one. A response is forwarded unchanged.
 
-The node answers a request it has taken with one response frame: word 0 with the response bit, the write bit of the request, the status and a hop count of zero; word 1 the address; words 2 and 3 the register value for a read with status 0, and otherwise the request's data words. The response starts in a cycle in which the node forwards nothing, and its four words go out back to back. The ring master keeps one request in flight on the ring. A word that arrives while a response is going out is discarded.
-
-Response time: let edge k be the rising edge of ``ring_clk`` at which the node samples the last word of a request that it has taken. The request crosses into the core and the acknowledgment back into the ring domain through two-flop synchronizers, and the core acknowledges within four ``clk`` cycles of seeing the request. With the core out of reset, ``clk`` at 850 MHz and ``ring_in_valid`` low from edge k + 1 on, word 0 of the response is sampled from ``ring_out`` at edge k + 5, neither earlier nor later. With words arriving on ``ring_in`` after the request, the response starts in the first cycle in which the node forwards nothing, as above.
+The node answers a request it has taken with one response frame: word 0 with the response bit, the write bit of the request, the status and a hop count of zero; word 1 the address; words 2 and 3 the register value for a read with status 0, and otherwise the request's data words. The response starts in a cycle in which the node forwards nothing, and its four words go out back to back, as given under Response time. The ring master keeps one request in flight on the ring.
 
 ============  ==================================================================
 Status        Meaning
@@ -195,6 +193,16 @@ Status        Meaning
 3             refused: ``INTERLEAVE`` written while a stream is enabled or not drained
 4             write to a read-only register, nothing was done
 ============  ==================================================================
+
+Response time
+~~~~~~~~~~~~~
+
+Let edge k be the rising edge of ``ring_clk`` at which the node samples the last word of a request that it has taken, with the core out of reset. The request reaches the core through a two-flop synchronizer, and the core raises its acknowledge at the fourth rising edge of ``clk`` after edge k. The acknowledge returns through a two-flop synchronizer in the ring domain. Let edge m be the first rising edge of ``ring_clk`` after the acknowledge rises. From edge m + 3 on, the node sends word 0 at the first edge e at which it samples ``ring_in_valid`` low. The next node samples word 0 at edge e + 1 and words 1 to 3 at edges e + 2 to e + 4. Words sampled from ``ring_in`` at edges e + 1 to e + 3 are discarded, and the words before and after them are forwarded as usual.
+
+- With ``clk`` at 850 MHz, four ``clk`` periods are less than half a ``ring_clk`` period, so m = k + 1. With ``ring_in_valid`` low from edge k + 1 on, word 0 is sampled at edge k + 5, neither earlier nor later.
+- At any clock ratio, m - k is at least 1 + floor(3 T_clk / T_ring) and at most 1 + floor(4 T_clk / T_ring), where T_clk and T_ring are the clock periods.
+- A synchronizer whose input changes inside its setup and hold window can resolve one edge late. The acknowledge can then rise one ``clk`` edge later and edge m come one ``ring_clk`` edge later than the rule gives. At 850 MHz this cannot move m. In a simulation with ideal clocks, an edge at the same instant as the change may fall on either side.
+- The rule holds when edge k comes more than four ``clk`` periods after the edge at which word 0 of the node's previous response was sampled. A request that comes sooner may first wait for the previous access's acknowledge to fall. Because a new request can end no sooner than six ``ring_clk`` periods after that word 0, this needs a ``clk`` period of at least 1.5 ``ring_clk`` periods.
 
 Resets
 ------

@@ -154,7 +154,7 @@ An acknowledgment cannot overtake the event of its write. A piece decided in cyc
 Acknowledgments
 ~~~~~~~~~~~~~~~
 
-Each cycle, for each slice s with an acknowledgment for this stream, ``ack[s]`` increments when ``issue_copy[s] - ack[s]`` is not zero and the echoed token equals ``ack[s]``. Any other acknowledgment is dropped, and the error is latched with its stream, slice and reason. When several are dropped in one cycle, the lowest slice and then the lowest stream are reported. A misrouted acknowledgment that carries the next expected token is counted (the interface specification, Acknowledgments).
+Each cycle, for each slice s with an acknowledgment for this stream, ``ack[s]`` increments when ``issue_copy[s] - ack[s]`` is not zero and the echoed token equals ``ack[s]``. Any other acknowledgment is dropped, and the error is latched with its stream, slice and reason. When several are dropped in one cycle, each stream reports its lowest slice and the register keeps the lowest of those streams. A misrouted acknowledgment that carries the next expected token is counted (the interface specification, Acknowledgments).
 
 Outstanding stall
 ~~~~~~~~~~~~~~~~~

@@ -3,6 +3,7 @@
 module iou_ring_master
   import iou_tb_pkg::*;
 (
+  input  logic        clk,
   input  logic        ring_clk,
   output logic        ring_in_valid,
   output logic [15:0] ring_in_data,
@@ -12,7 +13,8 @@ module iou_ring_master
 
   localparam int TIMEOUT = 100;  // ring cycles from the last request word
   localparam int MAX_WORDS = 64;
-  localparam int RESPONSE_CYCLES = 5;  // last request word to response word 0
+  localparam int HISTORY = 1024;   // ring cycles of edge times and input valid kept
+  localparam real SAME_INSTANT = 0.0005;  // ns
 
   typedef struct {
     int start;
@@ -32,9 +34,22 @@ module iou_ring_master
   int cut = 0;           // answer cut short
   bit cut_allowed = 0;   // a ring reset may cut an answer
   bit time_responses = 1;  // cleared while a reset may overlap an access
-  bit clock_nominal = 1;   // clk at 850 MHz
   int timed = 0;           // responses checked against the response time
-  int last_input = 0;      // cycle of the last word sampled from ring_in
+  int timed_behind = 0;    // of them, behind forwarded words
+  int untimed = 0;         // too soon after the previous response to be timed
+  int timed_late = 0;      // of the timed ones, later than edge k + 5
+
+  // EDGE HISTORY
+  real ring_time[HISTORY];
+  bit  input_valid[HISTORY];
+  real clk_times[$];
+  real previous_response = -1.0e9;  // time of the edge that sampled word 0 of the last response
+
+  always @(posedge clk) begin
+    clk_times.push_back($realtime);
+    if (clk_times.size() > 4 * HISTORY)
+      void'(clk_times.pop_front());
+  end
 
   initial begin
     ring_in_valid = 0;
@@ -47,8 +62,8 @@ module iou_ring_master
   // Inputs change on the falling edge, so cycle is stable whenever a task reads it.
   always @(posedge ring_clk) begin
     cycle++;
-    if (ring_in_valid)
-      last_input = cycle;
+    ring_time[cycle % HISTORY] = $realtime;
+    input_valid[cycle % HISTORY] = ring_in_valid;
     if (ring_out_valid) begin
       if (!in_frame) begin
         current.start = cycle;
@@ -71,6 +86,69 @@ module iou_ring_master
     repeat (count) @(negedge ring_clk);
   endtask
 
+  // RESPONSE TIME
+  // Edge k samples the last request word. The core acknowledges at the fourth clk
+  // edge after edge k, edge m is the first ring_clk edge after that, and word 0 is
+  // sampled one edge after the first edge from m + 3 on with ring_in_valid low. An
+  // edge of one clock at the same instant as an edge of the other may or may not
+  // see it, so both readings are allowed.
+  function automatic int first_ring_edge_after(int from, real moment, bit same_counts);
+    int edge_index;
+    edge_index = from + 1;
+    while (edge_index < cycle && !(same_counts ? ring_time[edge_index % HISTORY] > moment - SAME_INSTANT :
+                                                ring_time[edge_index % HISTORY] > moment + SAME_INSTANT))
+      edge_index++;
+    return edge_index;
+  endfunction
+
+  function automatic int response_edge(int k, bit same_counts);
+    real request_time;
+    real acknowledge_time;
+    int count;
+    int edge_index;
+    request_time = ring_time[k % HISTORY];
+    acknowledge_time = 0.0;
+    count = 0;
+    foreach (clk_times[index])
+      if (count < 4 && (same_counts ? clk_times[index] > request_time - SAME_INSTANT :
+                                      clk_times[index] > request_time + SAME_INSTANT)) begin
+        count++;
+        acknowledge_time = clk_times[index];
+      end
+    if (count < 4)
+      return -1;
+    edge_index = first_ring_edge_after(k, acknowledge_time, same_counts) + 3;
+    while (edge_index < cycle && input_valid[edge_index % HISTORY])
+      edge_index++;
+    return edge_index + 1;
+  endfunction
+
+  function automatic real clk_period();
+    if (clk_times.size() < 2)
+      return 0.0;
+    return clk_times[clk_times.size() - 1] - clk_times[clk_times.size() - 2];
+  endfunction
+
+  // Checks the edge that sampled response word 0 against the rule. A request whose
+  // last word came within four clk periods of the previous response's word 0 may
+  // wait for the previous handshake to close, and is not timed.
+  function automatic void check_response_time(int k, int start, string what);
+    int earliest;
+    int latest;
+    if (ring_time[k % HISTORY] <= previous_response + 4.0 * clk_period()) begin
+      untimed++;
+      return;
+    end
+    earliest = response_edge(k, 1);
+    latest = response_edge(k, 0);
+    if (earliest < 0 || start < earliest || start > latest)
+      bench_fail($sformatf("ring: response to %s sampled in cycle %0d, expected in %0d to %0d (last request word in %0d, clk period %.3f ns)",
+                           what, start, earliest, latest, k, clk_period()));
+    timed++;
+    if (start > k + 5)
+      timed_late++;
+  endfunction
+
   task automatic wait_quiet();
     while (in_frame || quiet < 2)
       @(negedge ring_clk);
@@ -84,6 +162,19 @@ module iou_ring_master
     foreach (words[index]) begin
       ring_in_valid = 1;
       ring_in_data = words[index];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    ring_in_data = 0;
+  endtask
+
+  // Bit 16 of an entry is ring_in_valid, so an entry without it is an idle cycle.
+  task automatic send_entries(input logic [16:0] entries[$], output int first);
+    @(negedge ring_clk);
+    first = cycle + 1;
+    foreach (entries[index]) begin
+      ring_in_valid = entries[index][16];
+      ring_in_data = entries[index][16] ? entries[index][15:0] : 16'h0000;
       @(negedge ring_clk);
     end
     ring_in_valid = 0;
@@ -138,16 +229,10 @@ module iou_ring_master
         bench_fail($sformatf("ring: response to 0x%04h began %0d cycles after the request, inside its frame",
                              address, reply.start - first));
 
-      // The response time holds only with the core out of reset and nothing
-      // arriving on ring_in behind the request.
-      if (time_responses && clock_nominal && reply.words[0][11:8] != RING_IN_RESET && last_input == first + 3) begin
-        int expected_start;
-        expected_start = first + 3 + RESPONSE_CYCLES;
-        if (reply.start != expected_start)
-          bench_fail($sformatf("ring: response to 0x%04h sampled in cycle %0d, expected in cycle %0d (last request word in %0d)",
-                               address, reply.start, expected_start, first + 3));
-        timed++;
-      end
+      // The response time holds only with the core out of reset.
+      if (time_responses && reply.words[0][11:8] != RING_IN_RESET)
+        check_response_time(first + 3, reply.start, $sformatf("0x%04h", address));
+      previous_response = ring_time[reply.start % HISTORY];
       if (reply.words[0][14] != write || reply.words[0][13:12] != 2'b00 || reply.words[0][7:0] != 8'h00)
         bench_fail($sformatf("ring: response word 0 %04h to %s 0x%04h", reply.words[0], write ? "write" : "read",
                              address));
@@ -182,46 +267,72 @@ module iou_ring_master
                              expected[index]));
   endtask
 
-  // Sends a read for this node followed at once by frames for other nodes. They
-  // must pass unchanged but for the hop count, and the answer must follow them.
-  task automatic answer_behind(input logic [15:0] address, input logic [15:0] traffic[$],
-                               input logic [15:0] forwarded[$], output logic [31:0] value);
-    logic [15:0] words[$];
-    logic [15:0] seen[$];
+  // Sends a read for this node followed by words for other nodes, with idle cycles
+  // where an entry has no valid bit. Each word must leave one cycle after it came
+  // in, as given in forwarded, and the response must start where the response time
+  // puts it. The words that arrive while the response goes out are discarded.
+  task automatic answer_behind(input logic [15:0] address, input logic [16:0] traffic[$],
+                               input logic [15:0] forwarded[$], input string what, output logic [31:0] value);
+    logic [16:0] entries[$];
+    logic        out_valid[int];
+    logic [15:0] out_data[int];
     int first;
     int start;
+    int earliest;
+    int latest;
     wait_quiet();
-    words = '{request_word(0, 8'h00), address, 16'h0000, 16'h0000};
+    entries = '{{1'b1, request_word(0, 8'h00)}, {1'b1, address}, 17'h10000, 17'h10000};
     foreach (traffic[index])
-      words.push_back(traffic[index]);
-    send_words(words, first);
-    start = -1;
-    while (seen.size() < forwarded.size() + 4 && cycle < first + words.size() + TIMEOUT) begin
+      entries.push_back(traffic[index]);
+    send_entries(entries, first);
+    wait_cycles(20);
+    while (in_frame || quiet < 4)
       @(negedge ring_clk);
-      while (frames.size() > 0) begin
-        frame_t frame;
-        frame = frames.pop_front();
-        if (start < 0)
-          start = frame.start;
-        for (int index = 0; index < frame.count && index < MAX_WORDS; index++)
-          seen.push_back(frame.words[index]);
+    while (frames.size() > 0) begin
+      frame_t frame;
+      frame = frames.pop_front();
+      for (int index = 0; index < frame.count && index < MAX_WORDS; index++) begin
+        out_valid[frame.start + index] = 1;
+        out_data[frame.start + index] = frame.words[index];
       end
     end
+
+    // response
     value = 0;
-    if (seen.size() != forwarded.size() + 4 || start != first + 5) begin
-      bench_fail($sformatf("ring: %0d words came out from cycle %0d behind a request at cycle %0d, expected %0d from %0d",
-                           seen.size(), start, first, forwarded.size() + 4, first + 5));
+    start = -1;
+    foreach (out_valid[sample])
+      if (start < 0 && out_data[sample] == 16'h8000 && out_data.exists(sample + 1) && out_data[sample + 1] == address)
+        start = sample;
+    if (start < 0) begin
+      bench_fail($sformatf("ring: no response to a read %s", what));
       return;
     end
-    foreach (forwarded[index])
-      if (seen[index] != forwarded[index])
-        bench_fail($sformatf("ring: word %0d behind a request came out as %04h, expected %04h", index, seen[index],
-                             forwarded[index]));
-    if (seen[forwarded.size()] != 16'h8000 || seen[forwarded.size() + 1] != address)
-      bench_fail($sformatf("ring: answer behind traffic begins %04h %04h", seen[forwarded.size()],
-                           seen[forwarded.size() + 1]));
-    value = {seen[forwarded.size() + 3], seen[forwarded.size() + 2]};
+    check_response_time(first + 3, start, what);
+    previous_response = ring_time[start % HISTORY];
+    timed_behind++;
+    for (int index = 0; index < 4; index++)
+      if (!out_valid.exists(start + index))
+        bench_fail($sformatf("ring: response %s lost word %0d", what, index));
+    value = {out_data[start + 3], out_data[start + 2]};
     answered++;
+
+    // forwarded and discarded words
+    foreach (traffic[index]) begin
+      int sample;
+      sample = first + 4 + index + 1;
+      if (sample >= start && sample < start + 4)
+        continue;
+      if (traffic[index][16] && (!out_valid.exists(sample) || out_data[sample] != forwarded[index]))
+        bench_fail($sformatf("ring: word %0d %s came out as %s, expected %04h in cycle %0d", index, what,
+                             out_valid.exists(sample) ? $sformatf("%04h", out_data[sample]) : "nothing",
+                             forwarded[index], sample));
+      if (!traffic[index][16] && out_valid.exists(sample))
+        bench_fail($sformatf("ring: %04h came out in idle cycle %0d %s", out_data[sample], sample, what));
+    end
+    foreach (out_valid[sample])
+      if ((sample < start || sample >= start + 4) && (sample <= first || sample > first + 4 + traffic.size()))
+        bench_fail($sformatf("ring: %04h came out in cycle %0d %s, outside the traffic", out_data[sample], sample,
+                             what));
   endtask
 
   // Sends a frame that the node must leave unanswered.

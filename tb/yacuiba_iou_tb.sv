@@ -6,6 +6,7 @@ module yacuiba_iou_tb;
 
   // CLOCKS AND RESETS
   real period_ns = 1.176;
+  real ring_period_ns = 10.0;
   logic clk = 0;
   logic ring_clk = 0;
   logic rst_n = 1;
@@ -14,14 +15,13 @@ module yacuiba_iou_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    u_ring.clock_nominal = period_ns > 1.1755 && period_ns < 1.1765;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   // The ring clock starts off any core edge, as the two clocks are unrelated.
   initial begin
     #3.3;
-    forever #5 ring_clk = ~ring_clk;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
   end
 
   // PINS
@@ -160,6 +160,7 @@ module yacuiba_iou_tb;
 
   // RING MASTER
   iou_ring_master u_ring (
+    .clk(clk),
     .ring_clk(ring_clk),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
@@ -1261,7 +1262,8 @@ module yacuiba_iou_tb;
   endtask
 
   task automatic pass();
-    $display("ring responses timed: %0d of %0d answered", u_ring.timed, u_ring.answered);
+    $display("ring responses timed: %0d of %0d answered, %0d behind forwarded words, %0d too close to the one before",
+             u_ring.timed, u_ring.answered, u_ring.timed_behind, u_ring.untimed);
     if (u_ring.timeouts > 0 || u_ring.unanswered > 0 || u_ring.cut > 0)
       $display("ring: %0d answered, %0d came back unanswered, %0d cut short, %0d timed out", u_ring.answered,
                u_ring.unanswered, u_ring.cut, u_ring.timeouts);
@@ -2290,6 +2292,81 @@ module yacuiba_iou_tb;
     wait_traffic(2000, "credits of slice 11");
   endtask
 
+  // The word that each traffic entry leaves as: the hop count of a request's first
+  // word drops by one. Every fourth word of a run without an idle cycle counts as a
+  // first word, and the request in front ends such a run.
+  function automatic void forwarded_words(logic [16:0] traffic[$], output logic [15:0] forwarded[$]);
+    int position;
+    position = 0;
+    forwarded.delete();
+    foreach (traffic[index]) begin
+      logic [15:0] word;
+      word = traffic[index][15:0];
+      if (!traffic[index][16]) begin
+        position = 0;
+        forwarded.push_back(16'h0000);
+        continue;
+      end
+      if (position == 0 && !word[15])
+        word[7:0] = word[7:0] - 8'd1;
+      forwarded.push_back(word);
+      position = (position + 1) % 4;
+    end
+  endfunction
+
+  // Reads of ID behind words for other nodes: back to back, with idle cycles before
+  // the response may start, and with an idle cycle where it can start, so that the
+  // words behind that cycle are discarded.
+  task automatic answers_behind_traffic(string label);
+    localparam logic [16:0] IDLE = 17'h00000;
+    logic [16:0] shapes[3][$];
+    shapes[0] = '{17'h10002, 17'h10001, 17'h11111, 17'h12222, 17'h18500, 17'h10003, 17'h13333, 17'h14444,
+                  17'h14007, 17'h10004, 17'h15555, 17'h16666, 17'h10001, 17'h10000, 17'h17777, 17'h18888};
+    shapes[1] = '{17'h14005, IDLE, 17'h10003, 17'h10002, 17'h1AAAA, 17'h15555, IDLE, 17'h18100, 17'h10002,
+                  17'h10003, 17'h10004, IDLE, 17'h10001, 17'h10005, 17'h10000, 17'h10000};
+    shapes[2] = '{17'h10009, 17'h10001, 17'h10000, IDLE, 17'h14002, 17'h10003, 17'h11234, 17'h15678, 17'h10001,
+                  17'h10000, 17'h10000, 17'h10000};
+    foreach (shapes[shape]) begin
+      logic [15:0] forwarded[$];
+      logic [31:0] value;
+      forwarded_words(shapes[shape], forwarded);
+      u_ring.answer_behind(REG_ID, shapes[shape], forwarded, $sformatf("behind traffic shape %0d %s", shape, label),
+                           value);
+      if (value != ID_VALUE)
+        fail($sformatf("ID read behind traffic shape %0d %s gave %08h", shape, label, value));
+    end
+  endtask
+
+  // Ring accesses and reads behind traffic with clk and ring_clk at other periods.
+  task automatic response_time_at(real clk_ns, real ring_ns);
+    int timed;
+    int late;
+    string label;
+    label = $sformatf("with clk at %.3f ns and ring_clk at %.1f ns", clk_ns, ring_ns);
+    timed = u_ring.timed;
+    late = u_ring.timed_late;
+    u_ring.wait_quiet();
+    period_ns = clk_ns;
+    ring_period_ns = ring_ns;
+    u_ring.wait_cycles(4);
+    ring_expect(REG_ID, ID_VALUE);
+    ring_write(REG_STREAM_ENABLE, 32'h0);
+    ring_expect(REG_INTERLEAVE, {27'h0, hash_select, 1'b0, 3'(granule)});
+    ring_expect(REG_ERROR, 32'h0);
+    ring_expect(REG_STATUS, 32'h1F);
+    for (int poll = 0; poll < 8; poll++)
+      ring_expect(REG_ID, ID_VALUE);
+    answers_behind_traffic(label);
+    u_ring.wait_quiet();
+    period_ns = 1.176;
+    ring_period_ns = 10.0;
+    u_ring.wait_cycles(4);
+    $display("ring: %0d responses timed %s, %0d of them later than edge k + 5", u_ring.timed - timed, label,
+             u_ring.timed_late - late);
+    if (u_ring.timed - timed < 12)
+      fail($sformatf("only %0d ring responses timed %s", u_ring.timed - timed, label));
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     receivers(16, 3, 2, 3, 3);
@@ -2407,20 +2484,16 @@ module yacuiba_iou_tb;
                    "request and response back to back");
     u_ring.forward('{16'h4004, 16'h0001}, '{16'h4003, 16'h0001}, "short frame for another node");
 
-    // an answer waits for traffic of other nodes to pass
-    begin
-      logic [31:0] value;
-      u_ring.answer_behind(REG_ID, '{16'h0002, 16'h0001, 16'h1111, 16'h2222, 16'h8500, 16'h0003, 16'h3333, 16'h4444,
-                                     16'h4007, 16'h0004, 16'h5555, 16'h6666, 16'h0001, 16'h0000, 16'h7777, 16'h8888},
-                           '{16'h0001, 16'h0001, 16'h1111, 16'h2222, 16'h8500, 16'h0003, 16'h3333, 16'h4444,
-                             16'h4006, 16'h0004, 16'h5555, 16'h6666, 16'h0000, 16'h0000, 16'h7777, 16'h8888}, value);
-      if (value != ID_VALUE)
-        fail($sformatf("ID read behind traffic gave %08h", value));
-    end
+    answers_behind_traffic("at 850 MHz");
 
     // a short frame for this node is ignored
     u_ring.send_ignored('{16'h4000, 16'h0001, 16'h000F}, 60, "write of three words");
     ring_expect(REG_STREAM_ENABLE, 32'h0);
+
+    // response time at other clock ratios
+    response_time_at(4.0, 10.0);
+    response_time_at(12.0, 10.0);
+    response_time_at(1.176, 4.0);
 
     // traffic to close
     set_enable(4'hF);

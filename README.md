@@ -71,5 +71,6 @@ Open items are listed in signoff/pending. The layout figures above come from the
 - Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic (sign-off's mutants check, first on the testbench of commit 71260d8 and again in that run). The last survivor, the ring node's response synchronizer with its first stage on the inverted clock, is now caught by the testbench's check of the ring response time that the interface states.
 - Known testbench weaknesses:
   - An event in the cycle in which its kind's clear takes effect is not placed by the testbench, because that cycle moves with the phase of the two clocks. The interface's rule for it (the event is latched) is read from the RTL and not checked.
-  - The ring response time is checked on single requests only (the `access` path of the ring master), not behind forwarded traffic, and only at 850 MHz.
+  - The ring response time is checked in the ring run at 850 MHz and at three other clock ratios (`clk` at 4 and 12 ns with `ring_clk` at 10 ns, and `ring_clk` at 4 ns with `clk` at 1.176 ns), on every access and behind forwarded words in three traffic shapes. The clocks are ideal, so a synchronizer that resolves one edge late is not modelled. A request sooner than four `clk` periods after the previous response is left untimed, and none came so soon.
+  - The credits run checks that each port runs dry with beats waiting within 800 cycles, a deadline and not a figure of the interface, which bounds nothing there. The slowest port took 192 cycles over seeds 1 to 20.
 - Open, each in signoff/pending: setup (-21.7 ps, 13 endpoints) and hold (-9.8 ps, 11 scan shift endpoints) on the extracted layout, slew at 140 pins (worst 391.3 ps on the crossbar's data logic), clock pin slew at TT (209.1 ps at 85 pins against 60), clock insertion delay (419.1 ps against 350), and 15,383 clock trunk shapes below M6 laid by the detailed router. The ECO stage exists for the first three, but has not run on this level.
