@@ -69,8 +69,9 @@ Open items are listed in signoff/pending. The layout figures above come from the
 - Closed: the RTL at full size, the testbench (twelve runs), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
 - Passed in that run: goals, lock, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), power, IR drop, parasitics, macros, corners, routing and the constraint checks (sdc, constrained, exceptions); antenna has no rules in the kit. Its figures are recorded in runs/signoff.csv. The project's own checks in the same run: scan shift (16 chains, 20,583 flops), four-state reset and the floorplan report pass; the rule report fails on clock trunk wires below M6 and the clock report on insertion delay.
 - Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic (sign-off's mutants check, first on the testbench of commit 71260d8 and again in that run). The last survivor, the ring node's response synchronizer with its first stage on the inverted clock, is now caught by the testbench's check of the ring response time that the interface states.
+- The testbench with the interface's notes on write lengths, `ERROR` events, the ring response time and credits passed sign-off's lock, design, bench, coverage and mutants stages (`--only`, 2 threads): 12 of 12 runs, 98.6% of lines and 97.7% of branches, and 30 of 30 and 20 of 20 mutants caught. Outside sign-off, the errors, ring, credits, mixed, core_reset and ring_reset runs passed from seeds 1 to 10, and credits from seeds 1 to 20. Gate-level simulation has not run on this testbench.
 - Known testbench weaknesses:
   - An event in the cycle in which its kind's clear takes effect is not placed by the testbench, because that cycle moves with the phase of the two clocks. The interface's rule for it (the event is latched) is read from the RTL and not checked.
   - The ring response time is checked in the ring run at 850 MHz and at three other clock ratios (`clk` at 4 and 12 ns with `ring_clk` at 10 ns, and `ring_clk` at 4 ns with `clk` at 1.176 ns), on every access and behind forwarded words in three traffic shapes. The clocks are ideal, so a synchronizer that resolves one edge late is not modelled. A request sooner than four `clk` periods after the previous response is left untimed, and none came so soon.
-  - The credits run checks that each port runs dry with beats waiting within 800 cycles, a deadline and not a figure of the interface, which bounds nothing there. The slowest port took 192 cycles over seeds 1 to 20.
+  - The credits run checks that each port runs dry with beats waiting within 800 cycles, a deadline and not a figure of the interface, which bounds nothing there. The slowest port took 192 cycles in the credits runs from seeds 1 to 20.
 - Open, each in signoff/pending: setup (-21.7 ps, 13 endpoints) and hold (-9.8 ps, 11 scan shift endpoints) on the extracted layout, slew at 140 pins (worst 391.3 ps on the crossbar's data logic), clock pin slew at TT (209.1 ps at 85 pins against 60), clock insertion delay (419.1 ps against 350), and 15,383 clock trunk shapes below M6 laid by the detailed router. The ECO stage exists for the first three, but has not run on this level.
