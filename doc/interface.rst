@@ -77,6 +77,8 @@ Requests on one stream:
 
 A beat is illegal when op is 5 to 7, when a read has ``A[5:0] + length > 63``, or when an atomic has a length above 1, or a length of 1 and is not a compare-and-swap. An illegal beat is accepted and discarded, and the header error is latched in ``ERROR`` (see Registers). The beats around it are handled as if it had not been sent.
 
+The length of a posted write is never read. The block ends a write at its beat with ``last`` set and does not count its beats, so a write whose length field is above 15, or does not match its beat count, is not illegal. It is split, stamped and delivered like any other write, every beat with its header unchanged, and nothing is latched in ``ERROR``. The same holds for a write of more than 16 beats. Such a write breaks the rule above for the transmitter, and only the receiver can see it.
+
 Ingress protocol
 ----------------
 
@@ -125,7 +127,9 @@ An acknowledgment is counted only when something is outstanding for that stream 
 Credits
 ~~~~~~~
 
-Every beat at a slice port costs one credit. Each port keeps a 5-bit credit counter, zero after a core reset. A receiver must hold a buffer of 16 to 31 beats and, once ``sliceNN_req_link_up`` is high, return that many initial credits, one per cycle at most, followed by one credit for every beat it frees. 16 credits are needed to cover the credit loop at full rate. A credit that arrives while the counter is at 31 is dropped and latched in ``ERROR``. When several ports overflow in one cycle, the lowest port is reported.
+Every beat at a slice port costs one credit. Each port keeps a 5-bit credit counter, zero after a core reset. A receiver must hold a buffer of 16 to 31 beats and, once ``sliceNN_req_link_up`` is high, return that many initial credits, one per cycle at most, followed by one credit for every beat it frees. 16 credits are needed to cover the credit loop at full rate. A credit that arrives while the counter is at 31 is dropped and latched in ``ERROR``.
+
+A port with beats waiting goes on sending until it has used every credit it holds, but this interface gives no bound on how soon. A stream keeps its write beats for all 16 ports in one buffer, and beats waiting at a port without credits (or at a slow receiver) can fill it. The stream then takes no further beat, for any port, until that port gets credits back.
 
 Link up and core reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -178,9 +182,7 @@ Word   Contents
 
 Every word passes through the node's forwarding register, one cycle from ``ring_in`` to ``ring_out``. A request frame with a hop count of zero is taken by the node at its first word and not forwarded, and ``ring_out_valid`` is low for its words. A taken frame that ends short is dropped and makes no access. Any other request is forwarded with its hop count decremented (modulo 256), and so is a request with a hop count of zero that arrives while the node is still busy with an earlier one. A response is forwarded unchanged.
 
-The node answers a request it has taken with one response frame: word 0 with the response bit, the write bit of the request, the status and a hop count of zero; word 1 the address; words 2 and 3 the register value for a read with status 0, and otherwise the request's data words. The response starts in a cycle in which the node forwards nothing, and its four words go out back to back. The ring master keeps one request in flight on the ring. A word that arrives while a response is going out is discarded.
-
-Response time: let edge k be the rising edge of ``ring_clk`` at which the node samples the last word of a request that it has taken. The request crosses into the core and the acknowledgment back into the ring domain through two-flop synchronizers, and the core acknowledges within four ``clk`` cycles of seeing the request. With the core out of reset, ``clk`` at 850 MHz and ``ring_in_valid`` low from edge k + 1 on, word 0 of the response is sampled from ``ring_out`` at edge k + 5, neither earlier nor later. With words arriving on ``ring_in`` after the request, the response starts in the first cycle in which the node forwards nothing, as above.
+The node answers a request it has taken with one response frame: word 0 with the response bit, the write bit of the request, the status and a hop count of zero; word 1 the address; words 2 and 3 the register value for a read with status 0, and otherwise the request's data words. The response starts in a cycle in which the node forwards nothing, and its four words go out back to back, as given under Response time. The ring master keeps one request in flight on the ring.
 
 ============  ==================================================================
 Status        Meaning
@@ -191,6 +193,16 @@ Status        Meaning
 3             refused: ``INTERLEAVE`` written while a stream is enabled or not drained
 4             write to a read-only register, nothing was done
 ============  ==================================================================
+
+Response time
+~~~~~~~~~~~~~
+
+Let edge k be the rising edge of ``ring_clk`` at which the node samples the last word of a request that it has taken, with the core out of reset. The request reaches the core through a two-flop synchronizer, and the core raises its acknowledge at the fourth rising edge of ``clk`` after edge k. The acknowledge returns through a two-flop synchronizer in the ring domain. Let edge m be the first rising edge of ``ring_clk`` after the acknowledge rises. From edge m + 3 on, the node sends word 0 at the first edge e at which it samples ``ring_in_valid`` low. The next node samples word 0 at edge e + 1 and words 1 to 3 at edges e + 2 to e + 4. Words sampled from ``ring_in`` at edges e + 1 to e + 3 are discarded, and the words before and after them are forwarded as usual.
+
+- With ``clk`` at 850 MHz, four ``clk`` periods are less than half a ``ring_clk`` period, so m = k + 1. With ``ring_in_valid`` low from edge k + 1 on, word 0 is sampled at edge k + 5, neither earlier nor later.
+- At any clock ratio, m - k is at least 1 + floor(3 T_clk / T_ring) and at most 1 + floor(4 T_clk / T_ring), where T_clk and T_ring are the clock periods.
+- A synchronizer whose input changes inside its setup and hold window can resolve one edge late. The acknowledge can then rise one ``clk`` edge later and edge m come one ``ring_clk`` edge later than the rule gives. At 850 MHz this cannot move m. In a simulation with ideal clocks, an edge at the same instant as the change may fall on either side.
+- The rule holds when edge k comes more than four ``clk`` periods after the edge at which word 0 of the node's previous response was sampled. A request that comes sooner may first wait for the previous access's acknowledge to fall. Because a new request can end no sooner than six ``ring_clk`` periods after that word 0, this needs a ``clk`` period of at least 1.5 ``ring_clk`` periods.
 
 Resets
 ------
@@ -229,7 +241,11 @@ Address  Name                Access  Fields (reset value)
 
 A stream is drained when it holds no beat in its ingress registers and no beat of a partly received request, its write buffer, ordering queue, head FIFO, staging slots and operand registers are empty, and every issue count equals its acknowledged count. A write to ``INTERLEAVE`` while any stream is enabled or not drained is refused with status 3 and changes nothing. Before a granule change, software disables every stream and waits until ``STATUS`` shows all four drained.
 
-``ERROR`` latches the first event of each kind with its details. Writing 1 to a kind's valid bit clears that kind.
+``ERROR`` latches the first event of each kind with its details, and each kind is kept and cleared on its own. Writing 1 to a kind's valid bit clears that kind. For each kind:
+
+- While a kind is latched, later events of that kind are lost. Nothing counts them, and the clear does not bring them back.
+- An event in the cycle in which the clear takes effect is latched, so the kind reads valid again after the clear.
+- Of the events of one kind whose beats, acknowledgments or credits are sampled at one ``clk`` edge, the one with the lowest number is latched. For header errors that is the lowest stream. For dropped acknowledgments it is the lowest stream and, within that stream, the lowest slice, and the reason is that acknowledgment's. For credit errors it is the lowest port.
 
 ======  ====================================================================================
 Bits    Field

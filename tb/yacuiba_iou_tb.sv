@@ -6,6 +6,7 @@ module yacuiba_iou_tb;
 
   // CLOCKS AND RESETS
   real period_ns = 1.176;
+  real ring_period_ns = 10.0;
   logic clk = 0;
   logic ring_clk = 0;
   logic rst_n = 1;
@@ -14,14 +15,13 @@ module yacuiba_iou_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    u_ring.clock_nominal = period_ns > 1.1755 && period_ns < 1.1765;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   // The ring clock starts off any core edge, as the two clocks are unrelated.
   initial begin
     #3.3;
-    forever #5 ring_clk = ~ring_clk;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
   end
 
   // PINS
@@ -160,6 +160,7 @@ module yacuiba_iou_tb;
 
   // RING MASTER
   iou_ring_master u_ring (
+    .clk(clk),
     .ring_clk(ring_clk),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
@@ -284,6 +285,8 @@ module yacuiba_iou_tb;
   endfunction
 
   // MODEL OF THE INGRESS
+  int   illegal_cycle[4] = '{-1, -1, -1, -1};    // last illegal beat taken
+
   task automatic model_take(int stream, beat_t beat);
     logic [2:0] op;
     logic [45:0] address;
@@ -293,6 +296,7 @@ module yacuiba_iou_tb;
     address = header_address(beat.hdr);
 
     if (header_illegal(beat.hdr)) begin
+      illegal_cycle[stream] = cycle;
       if (!expected_error[8]) begin
         expected_error[8] = 1;
         expected_error[10:9] = 2'(stream);
@@ -665,7 +669,15 @@ module yacuiba_iou_tb;
     for (int slice = 0; slice < 16; slice++)
       stray_at_pins[slice] <= rx_extra_ack[slice];
 
+  // Of the acknowledgments dropped in one cycle, ERROR takes the lowest stream and
+  // then the lowest slice.
   function automatic void acknowledge();
+    int error_stream;
+    int error_slice;
+    bit error_reason;
+    error_stream = 4;
+    error_slice = 0;
+    error_reason = 0;
     for (int slice = 0; slice < 16; slice++) begin
       int stream;
       if (!ack_valid[slice] || !link_up[slice])
@@ -676,12 +688,17 @@ module yacuiba_iou_tb;
       if (acked[stream][slice] < issued[stream][slice] && ack_token[slice] == TOKEN_WIDTH'(acked[stream][slice])) begin
         acked[stream][slice]++;
         ack_cycle[stream][slice].push_back(cycle);
-      end else if (!expected_error[0]) begin
-        expected_error[0] = 1;
-        expected_error[2:1] = 2'(stream);
-        expected_error[6:3] = 4'(slice);
-        expected_error[7] = acked[stream][slice] == issued[stream][slice];
+      end else if (stream < error_stream) begin
+        error_stream = stream;
+        error_slice = slice;
+        error_reason = acked[stream][slice] == issued[stream][slice];
       end
+    end
+    if (error_stream < 4 && !expected_error[0]) begin
+      expected_error[0] = 1;
+      expected_error[2:1] = 2'(error_stream);
+      expected_error[6:3] = 4'(error_slice);
+      expected_error[7] = error_reason;
     end
   endfunction
 
@@ -788,6 +805,16 @@ module yacuiba_iou_tb;
     push_plan(stream, KIND_WRITE, 1, FIXED, address, beats, 3'd0, gap, pause_after);
   endfunction
 
+  // A write whose headers carry the given length field in place of its beat count.
+  function automatic void push_write_length(int stream, logic [45:0] address, int beats, int length);
+    logic [7:0] tag;
+    tag_counter[stream]++;
+    tag = 8'(tag_counter[stream]);
+    for (int beat = 0; beat < beats; beat++)
+      push_beat(stream, make_header(OP_WRITE, beat == beats - 1, 6'(length), tag, address + 46'(16 * beat)), 16'hFFFF,
+                random_data());
+  endfunction
+
   function automatic void push_read(int stream, logic [45:0] address, int gap = 0);
     push_plan(stream, KIND_READ, 1, FIXED, address, 1, 3'd0, gap);
   endfunction
@@ -845,6 +872,18 @@ module yacuiba_iou_tb;
     rx_extra_token[slice] = TOKEN_WIDTH'(token);
     @(negedge clk);
     rx_extra_ack[slice] = 0;
+  endtask
+
+  task automatic extra_acks(logic [15:0] ports, int streams[16]);
+    @(negedge clk);
+    for (int slice = 0; slice < 16; slice++) begin
+      rx_extra_ack[slice] = ports[slice];
+      rx_extra_stream[slice] = 2'(streams[slice]);
+      rx_extra_token[slice] = TOKEN_WIDTH'($urandom_range(TOKEN_SPAN - 1, 0));
+    end
+    @(negedge clk);
+    for (int slice = 0; slice < 16; slice++)
+      rx_extra_ack[slice] = 0;
   endtask
 
   task automatic extra_credit(int slice);
@@ -1223,7 +1262,8 @@ module yacuiba_iou_tb;
   endtask
 
   task automatic pass();
-    $display("ring responses timed: %0d of %0d answered", u_ring.timed, u_ring.answered);
+    $display("ring responses timed: %0d of %0d answered, %0d behind forwarded words, %0d too close to the one before",
+             u_ring.timed, u_ring.answered, u_ring.timed_behind, u_ring.untimed);
     if (u_ring.timeouts > 0 || u_ring.unanswered > 0 || u_ring.cut > 0)
       $display("ring: %0d answered, %0d came back unanswered, %0d cut short, %0d timed out", u_ring.answered,
                u_ring.unanswered, u_ring.cut, u_ring.timeouts);
@@ -1838,20 +1878,33 @@ module yacuiba_iou_tb;
     ring_write(REG_ERROR, 32'h0000_0100);
     expected_error = 16'h0000;
 
-    // atomics with a length of 63 and of 2 between legal requests
+    // atomics with a length of 63, of 2 and of 3 to 62 between legal requests, each
+    // read back and cleared so that every one of them latches its own error
     push_write(1, random_address(), 2);
     push_beat(1, make_header(OP_FETCH_ADD, 1, 6'd63, 8'hE7, random_address()), 16'hFFFF, random_data());
     push_read(1, random_address());
+    check_header_error("fetch-add of length 63", 3'b011);
     push_beat(1, make_header(OP_SWAP, 1, 6'd2, 8'hE8, random_address()), 16'hFFFF, random_data());
     push_atomic(1, OP_FETCH_ADD, random_address());
+    check_header_error("swap of length 2", 3'b011);
     push_beat(1, make_header(OP_COMPARE_SWAP, 0, 6'd2, 8'hE9, random_address()), 16'hFFFF, random_data());
     push_compare_swap(1, random_address());
+    check_header_error("compare-and-swap of length 2 without last", 3'b011);
     push_beat(1, make_header(OP_COMPARE_SWAP, 1, 6'd63, 8'hEA, random_address()), 16'hFFFF, random_data());
     push_atomic(1, OP_SWAP, random_address());
+    check_header_error("compare-and-swap of length 63", 3'b011);
     push_beat(1, make_header(OP_SWAP, 1, 6'd63, 8'hEB, random_address()), 16'hFFFF, random_data());
+    push_beat(1, make_header(3'd6, 1, 6'd0, 8'hEF, random_address()), 16'hFFFF, random_data());
+    check_header_error("swap of length 63 followed by a reserved op", 3'b011);
     push_beat(1, make_header(OP_FETCH_ADD, 1, 6'd2, 8'hEC, random_address()), 16'hFFFF, random_data());
     push_write(1, random_address(), 1);
-    check_header_error("long atomics", 3'b011);
+    check_header_error("fetch-add of length 2", 3'b011);
+    for (int op = OP_FETCH_ADD; op <= OP_COMPARE_SWAP; op++) begin
+      push_beat(1, make_header(3'(op), 1, 6'($urandom_range(62, 3)), 8'hF0, random_address()), 16'hFFFF,
+                random_data());
+      push_atomic(1, OP_SWAP, random_address());
+      check_header_error($sformatf("op %0d of a length from 3 to 62", op), 3'b011);
+    end
 
     // a long atomic between the two beats of a compare-and-swap
     paired = random_address();
@@ -1864,6 +1917,21 @@ module yacuiba_iou_tb;
     ring_expect(REG_ERROR, 32'h0000_0700);
     ring_write(REG_ERROR, 32'h0000_0100);
     expected_error = 16'h0000;
+
+    header_errors_in_one_cycle();
+    ack_errors_in_one_cycle();
+
+    // writes whose length field is above 15, one of them 20 beats long
+    push_write_length(0, random_address(), 1, 16);
+    push_read(0, random_address());
+    push_write_length(0, random_address(), 3, 40);
+    push_write_length(2, random_address(), 16, 63);
+    push_write_length(2, random_address(), 20, 31);
+    push_read(2, random_address());
+    wait_traffic(2000, "writes with a length field above 15");
+    if (expected_error != 16'h0000)
+      fail($sformatf("bench model has ERROR %04h after writes with a length field above 15", expected_error));
+    ring_expect(REG_ERROR, 32'h0);
 
     // a credit at a port that already holds 31
     wait_cycles(40);
@@ -1883,6 +1951,75 @@ module yacuiba_iou_tb;
     credit_overflow_sweep();
     error_kept_by_other_writes();
     check_end_registers();
+  endtask
+
+  // Illegal beats taken in one cycle on every pair of streams and on all four. ERROR
+  // names the lowest stream, and a later illegal beat of a lower stream, taken while
+  // the first is latched, is lost.
+  task automatic header_errors_in_one_cycle();
+    for (int group = 0; group < 7; group++) begin
+      int streams[$];
+      int lowest;
+      logic [45:0] address;
+      case (group)
+        0: streams = '{1, 0};
+        1: streams = '{2, 0};
+        2: streams = '{3, 0};
+        3: streams = '{2, 1};
+        4: streams = '{3, 1};
+        5: streams = '{3, 2};
+        default: streams = '{3, 2, 1, 0};
+      endcase
+      lowest = streams[streams.size() - 1];
+      address = random_address();
+      foreach (streams[index])
+        push_beat(streams[index], make_header(3'd5, 1, 6'd0, 8'hD0, address), 16'hFFFF, random_data());
+      wait_traffic(2000, "illegal beats in one cycle");
+      foreach (streams[index])
+        if (illegal_cycle[streams[index]] != illegal_cycle[lowest])
+          fail($sformatf("illegal beats of streams %0d and %0d taken in cycles %0d and %0d, not in one", lowest,
+                         streams[index], illegal_cycle[lowest], illegal_cycle[streams[index]]));
+      if (lowest > 0) begin
+        push_beat(lowest - 1, make_header(3'd7, 1, 6'd0, 8'hD1, address), 16'hFFFF, random_data());
+        wait_traffic(2000, "illegal beat while one is latched");
+      end
+      check_header_error($sformatf("illegal beats of %0d streams in one cycle", streams.size()),
+                         {2'(lowest), 1'b1});
+    end
+  endtask
+
+  // Stray acknowledgments dropped in one cycle at two ports for two streams, then at
+  // every port. ERROR names the lowest stream and, within it, the lowest slice.
+  task automatic ack_errors_in_one_cycle();
+    int streams[16];
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [15:0] ports;
+      int first;
+      int second;
+      first = $urandom_range(15, 0);
+      second = (first + $urandom_range(15, 1)) % 16;
+      ports = (16'd1 << first) | (16'd1 << second);
+      streams[first] = $urandom_range(3, 0);
+      streams[second] = (streams[first] + $urandom_range(3, 1)) % 4;
+      extra_acks(ports, streams);
+      wait_cycles(4);
+      if (expected_error[2:1] != 2'(streams[first] < streams[second] ? streams[first] : streams[second]))
+        fail($sformatf("bench model has ERROR %04h after stray acknowledgments of streams %0d and %0d", expected_error,
+                       streams[first], streams[second]));
+      ring_expect(REG_ERROR, {16'h0, expected_error});
+      ring_write(REG_ERROR, 32'h0000_0001);
+      expected_error[7:0] = 8'h00;
+    end
+    for (int slice = 0; slice < 16; slice++)
+      streams[slice] = 3 - slice % 4;
+    extra_acks(16'hFFFF, streams);
+    wait_cycles(4);
+    if (expected_error[7:0] != 8'h99)
+      fail($sformatf("bench model has ERROR %04h after stray acknowledgments at every port", expected_error));
+    ring_expect(REG_ERROR, {16'h0, expected_error});
+    ring_write(REG_ERROR, 32'h0000_0001);
+    expected_error[7:0] = 8'h00;
+    ring_expect(REG_ERROR, 32'h0);
   endtask
 
   // A stray acknowledgment at every stream and slice, each read back and cleared.
@@ -1959,6 +2096,9 @@ module yacuiba_iou_tb;
     ring_expect(REG_ERROR, 32'h0);
   endtask
 
+  localparam int DRY_DEADLINE = 800;   // about ten credit loops of the slow port
+  int dry_worst = 0;
+
   task automatic test_credits();
     receivers(16, 4, 2, 4, 4);
     for (int slice = 8; slice < 16; slice++)
@@ -1980,18 +2120,33 @@ module yacuiba_iou_tb;
     wait_traffic(8000, "credit starvation");
 
     // every port in turn runs dry with beats waiting for it
+    // The stream can still be busy with beats for other ports, the slow port 4
+    // among them, and its storage is shared by all its ports, so the time to run
+    // dry has no fixed bound and only a deadline is checked.
     for (int slice = 0; slice < 16; slice++) begin
       int stream;
+      int start;
       stream = slice % 4;
       rx_credit_hold[slice] = 1;
       push_writes(stream, 3, slice, 16);
       push_writes((stream + 1) % 4, 2, ANY_SLICE, 0);
-      wait_cycles(70);
+      start = cycle;
+      while (rx_beats[slice] != rx_credits_returned[slice] && cycle - start < DRY_DEADLINE)
+        @(negedge clk);
+      if (rx_beats[slice] != rx_credits_returned[slice])
+        fail($sformatf("slice %0d took %0d beats against %0d credits in %0d cycles", slice, rx_beats[slice],
+                       rx_credits_returned[slice], DRY_DEADLINE));
+      if (cycle - start > dry_worst)
+        dry_worst = cycle - start;
+      wait_cycles(20);
+      if (expect_posted[slice][stream].size() == 0)
+        fail($sformatf("slice %0d ran dry with no beat of stream %0d waiting for it", slice, stream));
       if (rx_beats[slice] != rx_credits_returned[slice])
         fail($sformatf("slice %0d took %0d beats against %0d credits", slice, rx_beats[slice],
                        rx_credits_returned[slice]));
       rx_credit_hold[slice] = 0;
     end
+    $display("credits: every port ran dry with beats waiting, the slowest after %0d cycles", dry_worst);
     wait_traffic(4000, "ports running out of credits");
 
     // all traffic at ports with 31 credits
@@ -2137,6 +2292,81 @@ module yacuiba_iou_tb;
     wait_traffic(2000, "credits of slice 11");
   endtask
 
+  // The word that each traffic entry leaves as: the hop count of a request's first
+  // word drops by one. Every fourth word of a run without an idle cycle counts as a
+  // first word, and the request in front ends such a run.
+  function automatic void forwarded_words(logic [16:0] traffic[$], output logic [15:0] forwarded[$]);
+    int position;
+    position = 0;
+    forwarded.delete();
+    foreach (traffic[index]) begin
+      logic [15:0] word;
+      word = traffic[index][15:0];
+      if (!traffic[index][16]) begin
+        position = 0;
+        forwarded.push_back(16'h0000);
+        continue;
+      end
+      if (position == 0 && !word[15])
+        word[7:0] = word[7:0] - 8'd1;
+      forwarded.push_back(word);
+      position = (position + 1) % 4;
+    end
+  endfunction
+
+  // Reads of ID behind words for other nodes: back to back, with idle cycles before
+  // the response may start, and with an idle cycle where it can start, so that the
+  // words behind that cycle are discarded.
+  task automatic answers_behind_traffic(string label);
+    localparam logic [16:0] IDLE = 17'h00000;
+    logic [16:0] shapes[3][$];
+    shapes[0] = '{17'h10002, 17'h10001, 17'h11111, 17'h12222, 17'h18500, 17'h10003, 17'h13333, 17'h14444,
+                  17'h14007, 17'h10004, 17'h15555, 17'h16666, 17'h10001, 17'h10000, 17'h17777, 17'h18888};
+    shapes[1] = '{17'h14005, IDLE, 17'h10003, 17'h10002, 17'h1AAAA, 17'h15555, IDLE, 17'h18100, 17'h10002,
+                  17'h10003, 17'h10004, IDLE, 17'h10001, 17'h10005, 17'h10000, 17'h10000};
+    shapes[2] = '{17'h10009, 17'h10001, 17'h10000, IDLE, 17'h14002, 17'h10003, 17'h11234, 17'h15678, 17'h10001,
+                  17'h10000, 17'h10000, 17'h10000};
+    foreach (shapes[shape]) begin
+      logic [15:0] forwarded[$];
+      logic [31:0] value;
+      forwarded_words(shapes[shape], forwarded);
+      u_ring.answer_behind(REG_ID, shapes[shape], forwarded, $sformatf("behind traffic shape %0d %s", shape, label),
+                           value);
+      if (value != ID_VALUE)
+        fail($sformatf("ID read behind traffic shape %0d %s gave %08h", shape, label, value));
+    end
+  endtask
+
+  // Ring accesses and reads behind traffic with clk and ring_clk at other periods.
+  task automatic response_time_at(real clk_ns, real ring_ns);
+    int timed;
+    int late;
+    string label;
+    label = $sformatf("with clk at %.3f ns and ring_clk at %.1f ns", clk_ns, ring_ns);
+    timed = u_ring.timed;
+    late = u_ring.timed_late;
+    u_ring.wait_quiet();
+    period_ns = clk_ns;
+    ring_period_ns = ring_ns;
+    u_ring.wait_cycles(4);
+    ring_expect(REG_ID, ID_VALUE);
+    ring_write(REG_STREAM_ENABLE, 32'h0);
+    ring_expect(REG_INTERLEAVE, {27'h0, hash_select, 1'b0, 3'(granule)});
+    ring_expect(REG_ERROR, 32'h0);
+    ring_expect(REG_STATUS, 32'h1F);
+    for (int poll = 0; poll < 8; poll++)
+      ring_expect(REG_ID, ID_VALUE);
+    answers_behind_traffic(label);
+    u_ring.wait_quiet();
+    period_ns = 1.176;
+    ring_period_ns = 10.0;
+    u_ring.wait_cycles(4);
+    $display("ring: %0d responses timed %s, %0d of them later than edge k + 5", u_ring.timed - timed, label,
+             u_ring.timed_late - late);
+    if (u_ring.timed - timed < 12)
+      fail($sformatf("only %0d ring responses timed %s", u_ring.timed - timed, label));
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     receivers(16, 3, 2, 3, 3);
@@ -2254,20 +2484,16 @@ module yacuiba_iou_tb;
                    "request and response back to back");
     u_ring.forward('{16'h4004, 16'h0001}, '{16'h4003, 16'h0001}, "short frame for another node");
 
-    // an answer waits for traffic of other nodes to pass
-    begin
-      logic [31:0] value;
-      u_ring.answer_behind(REG_ID, '{16'h0002, 16'h0001, 16'h1111, 16'h2222, 16'h8500, 16'h0003, 16'h3333, 16'h4444,
-                                     16'h4007, 16'h0004, 16'h5555, 16'h6666, 16'h0001, 16'h0000, 16'h7777, 16'h8888},
-                           '{16'h0001, 16'h0001, 16'h1111, 16'h2222, 16'h8500, 16'h0003, 16'h3333, 16'h4444,
-                             16'h4006, 16'h0004, 16'h5555, 16'h6666, 16'h0000, 16'h0000, 16'h7777, 16'h8888}, value);
-      if (value != ID_VALUE)
-        fail($sformatf("ID read behind traffic gave %08h", value));
-    end
+    answers_behind_traffic("at 850 MHz");
 
     // a short frame for this node is ignored
     u_ring.send_ignored('{16'h4000, 16'h0001, 16'h000F}, 60, "write of three words");
     ring_expect(REG_STREAM_ENABLE, 32'h0);
+
+    // response time at other clock ratios
+    response_time_at(4.0, 10.0);
+    response_time_at(12.0, 10.0);
+    response_time_at(1.176, 4.0);
 
     // traffic to close
     set_enable(4'hF);
