@@ -331,7 +331,7 @@ guarded "shape pass" {
       if {$level($layer) > $signal_top} { lappend signal_layer_misses "$name [shape_text $shape]" }
       if {$trunk && $level($layer) ni $trunk_levels} {
         if {$level($layer) > [lindex $trunk_levels end] || ![inside_any $shape $landings]} {
-          lappend trunk_misses "$name [shape_text $shape]"
+          lappend trunk_misses [list [expr {max($x2 - $x1, $y2 - $y1)}] $layer "$name [shape_text $shape]"]
         }
       }
     }
@@ -410,8 +410,13 @@ if {![llength $trunks]} {
     verdict "trunk layers" 0 "not routed: trunks without a wire: [llength $unrouted_trunks] of [llength $trunks]"
     examples $unrouted_trunks 5
   } else {
+    # Longest first, so that a long run on a wrong layer leads the list.
+    set by_layer {}
+    foreach miss $trunk_misses { dict incr by_layer [lindex $miss 1] }
+    set by_layer [lsort -stride 2 -index 0 $by_layer]
+    figure "trunk shapes off [join $trunk_layers { and }] by layer: [expr {[dict size $by_layer] ? [join [lmap {name count} $by_layer { list $name $count }] {, }] : "none"}]"
     verdict "trunk layers" [expr {![llength $trunk_misses]}] "trunk shapes off [join $trunk_layers { and }] away from a pin: [llength $trunk_misses]"
-    examples $trunk_misses
+    examples [lmap miss [lsort -integer -decreasing -index 0 $trunk_misses] { lindex $miss 2 }]
   }
   set wrong_rule {}
   set short_nets {}
