@@ -30,3 +30,13 @@ clock-report:
 
 floorplan-report:
 	$(call REPORT_RUN,floorplan,$(FLOORPLAN_DB))
+
+# PLANTED RULE FAULTS
+# Sign-off's fault runs damage a copy of the build with these: padding, reserved_track or trunk_m4.
+# The database is written over in place, so FAULT_DB has no default.
+.PHONY: plant-rule-fault
+plant-rule-fault:
+	@test -n "$(RULE_FAULT)" -a -n "$(FAULT_DB)" || { echo "give RULE_FAULT and FAULT_DB"; exit 1; }
+	cd $(LAYOUT_ROOT) && BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_HOME=$(FLOW_HOME) RULE_FAULT=$(RULE_FAULT) FAULT_DB=$(abspath $(FAULT_DB)) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) tests/cases/plant_rule_fault.tcl
+

@@ -122,3 +122,29 @@ reason = "held by the ring node while its request is up; the core loads them onl
 scheme = "qualified"
 from = ["u_config.access_read_data", "u_config.access_status"]
 reason = "held by the core while its acknowledge is up; the ring node loads them only on the synchronized acknowledge"
+
+# FAULTS OF THE PRODUCT RULES
+# Each is planted in the final database of sign-off's copy, and the rule report must fail on it
+# with a line of its own: a verdict that passes on the clean database, or the planted wire
+# itself, which leads the trunk list as its longest shape.
+
+[[fault]]
+name = "padding_violation"
+build = "make plant-rule-fault RULE_FAULT=padding FAULT_DB=build/flow/6_final.odb"
+command = "make rule-report"
+says = "FAIL  padding violations: 1 ("
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "reserved_track_shape"
+build = "make plant-rule-fault RULE_FAULT=reserved_track FAULT_DB=build/flow/6_final.odb"
+command = "make rule-report"
+says = "FAIL  shapes on a reserved track: 1 of"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "trunk_wire_on_m4"
+build = "make plant-rule-fault RULE_FAULT=trunk_m4 FAULT_DB=build/flow/6_final.odb"
+command = "make rule-report"
+says = "clk M4 (59.988 59.988) (160.012 60.012)"
+needs = ["build/flow/6_final.odb"]
