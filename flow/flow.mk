@@ -185,18 +185,42 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt
 	mv $(@:.gds=.partial.gds) $@
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, since with both corners loaded
-# the fast view takes the slow clock-to-output.
+# The abstract, the parasitics of each corner, the SDC of each mode and the timing model of each
+# corner, all from the final database. Each timing model is written in a session with its corner
+# alone. The GDS and the netlist stay in $(BUILD_DIR).
 VIEWS_DIR := $(BUILD_DIR)/views
-views: $(VIEWS_DIR)/yacuiba_iou.lef $(VIEWS_DIR)/yacuiba_iou_slow.lib $(VIEWS_DIR)/yacuiba_iou_fast.lib \
-       $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEWS_DIR)/yacuiba_iou.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/yacuiba_iou_$(corner).lib) \
+              $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/yacuiba_iou_$(mode).sdc)
+views: $(VIEW_FILES) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
 
-$(VIEWS_DIR)/yacuiba_iou.lef $(VIEWS_DIR)/yacuiba_iou.spef $(VIEWS_DIR)/yacuiba_iou.sdc &: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/views.tcl
-	@mkdir -p $(VIEWS_DIR)
+$(VIEWS_DIR)/views.inputs: $(BUILD_DIR)/6_final.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_DIR)/views.tcl $(COMMON))
+$(VIEWS_DIR)/yacuiba_iou.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/yacuiba_iou_$(corner).spef) &: $(VIEWS_DIR)/views.inputs
 	$(call STAGE,$(FLOW_DIR)/views.tcl,7_views)
-$(VIEWS_DIR)/yacuiba_iou_%.lib: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/yacuiba_iou.spef $(FLOW_DIR)/timing_model.tcl
+
+$(VIEWS_DIR)/sdc_%.inputs: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/yacuiba_iou_SS.spef FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/yacuiba_iou_SS.spef $(FLOW_DIR)/views_sdc.tcl $(COMMON) $(FLOW_ROOT)/constraints/yacuiba_iou.$*.sdc)
+$(VIEWS_DIR)/yacuiba_iou_%.sdc: $(VIEWS_DIR)/sdc_%.inputs
+	cd $(FLOW_ROOT) && VIEW_MODE=$* BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD_DIR)/logs/7_sdc_$*.log $(FLOW_DIR)/views_sdc.tcl
+
+$(VIEWS_DIR)/model_%.inputs: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/yacuiba_iou_%.spef FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/yacuiba_iou_$*.spef $(FLOW_DIR)/timing_model.tcl $(FLOW_DIR)/view_liberty.tcl $(COMMON) $(FUNC_SDC))
+$(VIEWS_DIR)/yacuiba_iou_%.lib: $(VIEWS_DIR)/model_%.inputs
 	cd $(FLOW_ROOT) && VIEW_CORNER=$* BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BUILD_DIR)/logs/7_model_$*.log $(FLOW_DIR)/timing_model.tcl
+
+# Keep the stamps, so that a rebuilt stamp with unchanged content reruns nothing.
+.PRECIOUS: $(VIEWS_DIR)/sdc_%.inputs $(VIEWS_DIR)/model_%.inputs
+
+# The abstract and the timing models are committed in views/. Sign-off's rebuilt check compares
+# those copies with the ones just built, so they are copied over only on purpose.
+.PHONY: views-commit
+views-commit: $(VIEWS_DIR)/yacuiba_iou.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/yacuiba_iou_$(corner).lib)
+	mkdir -p $(FLOW_ROOT)/views
+	cp $^ $(FLOW_ROOT)/views/
 
 # TIMING OF A ROUTED DATABASE
 # The flow's own timing of a routed database on its extracted wires, written to
