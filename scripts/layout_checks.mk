@@ -40,3 +40,22 @@ plant-rule-fault:
 	cd $(LAYOUT_ROOT) && BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_HOME=$(FLOW_HOME) RULE_FAULT=$(RULE_FAULT) FAULT_DB=$(abspath $(FAULT_DB)) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) tests/cases/plant_rule_fault.tcl
 
+# TIMING MODELS AGAINST THE BLOCK
+# Setup and hold of the inputs and clock to output of the outputs of clk, from the SS and FF
+# models and from the block's own netlist and parasitics. It compares and judges nothing.
+MODEL_COMPARE_CORNERS := SS FF
+VIEWS_DIR ?= $(BUILD_DIR)/views
+STA ?= sta
+.PHONY: model-compare
+model-compare: $(foreach corner,$(MODEL_COMPARE_CORNERS),$(CHECKS_DIR)/model_compare_$(corner).rpt)
+
+$(CHECKS_DIR)/model_compare_%.inputs: $(BUILD_DIR)/6_final.v $(VIEWS_DIR)/yacuiba_iou_%.spef $(VIEWS_DIR)/yacuiba_iou_%.lib FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/6_final.v $(VIEWS_DIR)/yacuiba_iou_$*.spef $(VIEWS_DIR)/yacuiba_iou_$*.lib \
+	  $(LAYOUT_ROOT)/scripts/model_compare.tcl $(LAYOUT_ROOT)/flow/view_liberty.tcl $(LAYOUT_ROOT)/flow/settings.tcl $(LAYOUT_ROOT)/constraints/yacuiba_iou.func.sdc)
+$(CHECKS_DIR)/model_compare_%.rpt: $(CHECKS_DIR)/model_compare_%.inputs
+	cd $(LAYOUT_ROOT) && for side in block model; do \
+	  COMPARE_CORNER=$* COMPARE_SIDE=$$side BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_HOME=$(FLOW_HOME) \
+	  COMPARE_TABLE=$(abspath $(CHECKS_DIR))/model_compare_$*.block REPORT_FILE=$(abspath $@).partial \
+	  $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/model_compare.tcl || exit 1; done
+	mv $@.partial $@
+.PRECIOUS: $(CHECKS_DIR)/model_compare_%.inputs
