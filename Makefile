@@ -37,7 +37,7 @@ picture: $(PICTURE_DB)
 signoff: views
 	status=0; \
 	signoff run $(CONFIG) -j $(NUM_CORES) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k own-checks CLOCK_SPEF=$(BUILD_DIR)/views/yacuiba_iou.spef || status=1; \
+	$(MAKE) -k own-checks CLOCK_SPEF=$(BUILD_DIR)/views/yacuiba_iou_SS.spef || status=1; \
 	exit $$status
 
 own-checks: scan-shift reset-x rule-report clock-report floorplan-report
