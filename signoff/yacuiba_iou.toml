@@ -148,3 +148,14 @@ build = "make plant-rule-fault RULE_FAULT=trunk_m4 FAULT_DB=build/flow/6_final.o
 command = "make rule-report"
 says = "clk M4 (59.988 59.988) (160.012 60.012)"
 needs = ["build/flow/6_final.odb"]
+
+# COMMITTED VIEWS
+# make views writes them from the final database, and make views-commit copies them here.
+
+[[rebuilt]]
+committed = "views/yacuiba_iou.lef"
+built = "build/flow/views/yacuiba_iou.lef"
+
+[[rebuilt]]
+committed = "views/yacuiba_iou_*.lib"
+built = "build/flow/views/yacuiba_iou_*.lib"
