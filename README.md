@@ -53,10 +53,13 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make synth floorplan place cts route final` | the flow stages, each saving a database under build/flow |
 | `make eco` | the timing ECO on the routed database's extracted wires and the reroute of its route's last markers (not yet taken by the final database) |
 | `make timing-report TIMING_DB=...` | the flow's own setup, hold and slew report of a routed database on its extracted wires; it judges nothing |
-| `make views` | the hand-off views: GDS, LEF abstract, per-corner Liberty timing models, netlist, SPEF and SDC |
+| `make views` | the hand-off views of the final database: GDS and netlist in build/flow, and in build/flow/views the LEF abstract with the reserved M6 and M7 tracks open, SPEF at SS, TT and FF, the SDC of each mode and a Liberty timing model at SS, TT and FF, each written with its corner alone |
+| `make views-commit` | copies the abstract and the timing models into views/, where sign-off's rebuilt check compares them with those just built |
+| `make model-compare` | the SS and FF timing models against the block's own timing at the ports of `clk` on the final database; it judges nothing |
 | `make signoff` | builds the level to its views from a clean checkout, runs the full `signoff run` and then the project's own checks (`RECORD=1` writes runs/signoff.csv) |
 | `make scan-shift reset-x` | scan shift through all 16 chains of the final netlist; four-state reset simulation of the RTL in Icarus |
 | `make rule-report clock-report floorplan-report` | the product's layout rules, insertion delay and port register spread, and utilization, outline, pin sides and SLVT share, each on a database (default the final one) |
+| `make plant-rule-fault RULE_FAULT=... FAULT_DB=...` | writes a padding violation, a wire on a reserved track or a clock trunk wire on M4 into a database in place, for sign-off's fault runs on its copy |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 
@@ -74,4 +77,4 @@ Open items are listed in signoff/pending. The layout figures above come from the
   - `ERROR` keeps only its first event, so of the seven atomics with a length above 1 in the errors run, two are checked for the error they latch and all seven for their discard. Lengths 3 to 62 come only from the mixed case file (length 3, compare-and-swap only).
   - The interface does not say how a posted write with a length field above 15 is treated, nor which stream `ERROR` names when header errors on two streams are taken in one cycle; the testbench sends no such write and takes the lowest stream.
   - The ring response time is checked on single requests only (the `access` path of the ring master), not behind forwarded traffic, and only at 850 MHz.
-- Open, each in signoff/pending: setup (-21.7 ps, 13 endpoints) and hold (-9.8 ps, 11 scan shift endpoints) on the extracted layout, slew at 140 pins (worst 391.3 ps on the crossbar's data logic), clock pin slew at TT (209.1 ps at 85 pins against 60), clock insertion delay (419.1 ps against 350), and 15,383 clock trunk shapes below M6 laid by the detailed router. The ECO stage exists for the first three, but has not run on this level.
+- Open, each in signoff/pending: setup (-21.7 ps, 13 endpoints) and hold (-9.8 ps, 11 scan shift endpoints) on the extracted layout, slew at 140 pins (worst 391.3 ps on the crossbar's data logic), clock pin slew at TT (209.1 ps at 85 pins against 60), clock insertion delay (419.1 ps against 350), and 15,383 clock trunk shapes below M6 laid by the detailed router. Sign-off's fault check cannot plant the three rule faults while the rule report fails on the clean database, and each was seen to fail the report with its own line when planted by hand (runs, Hand-off views and timing models). The ECO stage exists for the first three, but has not run on this level.
