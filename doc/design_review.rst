@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by reviewers who had no part in writing it and who were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then corrected (rows 1 to 13). Rows 14 to 17 are cases that came up after the plan had been corrected, settled in the same form, and the specification carries each of their rules. Rows 18 to 20 are findings of the model checking that changed the design or the specification.
+The plan was reviewed before design work began, by reviewers who had no part in writing it and who were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then corrected (rows 1 to 13). Rows 14 to 17 are cases that came up after the plan had been corrected, settled in the same form, and the specification carries each of their rules. Rows 18 to 20 are findings of the model checking that changed the design or the specification. Rows 21 to 27 come from a review of the clock distribution of the specification, Clocks, before it was built, by a reviewer given only the requirements and that section, who worked the farthest register, a gate copy's enable path, hold at FF, scan shift and the SRAM clock pins through it with the kit's Liberty tables.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +113,42 @@ The plan was reviewed before design work began, by reviewers who had no part in 
      - low
      - No RTL change, because order holds and the wait is bounded by writes already outstanding. The interface specification, Latency and throughput, and the specification, Release rule, state the exception.
      - pipeline model (cover hit in all its runs), and the wrap run, which holds a read in the snapshot memory while 2^W later writes go to one slice and checks that it leaves only after the last of them is acknowledged.
+
+   * - 21
+     - The farthest register's insertion at SS, worked with RVT buffers on a balanced H-tree of eight loads a level: the first level reaches all eight of its buffers across the die on one BUFx24 (about 600 um of wire), and the register arrives at about 409 ps and an SRAM clock pin at about 445 ps, against 350 ps.
+     - high
+     - Every cell of the tree is SLVT, and the H-tree's stages drive six to eight loads each. The specification, Clocks, gives the stages of the latest path as built.
+     - clock tree stage of runs, Clock leaf drivers: latest register 308.1 ps at SS with placement parasitics; the routed level's clock report
+   * - 22
+     - The stage table of the clocking section did not add up: 100 ps plus three stages of 50 to 60 ps is 250 to 280 ps, not 240 to 270, and the leaf stage brings the latest pin to 335 ps, over the 320 ps aim.
+     - medium
+     - The table now gives the measured stages of the latest path, which add up to its arrival.
+     - clock tree stage of runs, Clock leaf drivers
+   * - 23
+     - An SRAM clock pin (about 25 fF) behind a BUFx4 takes 62 to 96 ps in the leaf stage at SS, becomes the latest pin of the block and sees up to 58.5 ps of slew at TT.
+     - medium
+     - Each SRAM clock pin has a BUFx12 of its own.
+     - clock tree stage of runs, Clock leaf drivers (on the trial with BUFx4 the latest pin was an SRAM's, at 313.5 ps)
+   * - 24
+     - The enable path of a clock gate's copy loses more than one leaf stage: the copy is clocked up to 47 ps before the latest launching register on a balanced tree, and up to 80 ps by the section's own figures, and the gate's enable setup (45 ps for ICGx4, 77 ps for ICGx8DC at SS) and the fan-out to nine copies (about 57 ps on a BUFx4) come on top.
+     - medium
+     - The specification states that an enable path has about 100 to 150 ps less than a path into a D pin, and timing repair treats the enables as data nets. ICGx8DC is not used.
+     - timing repair at the clock tree and global route stages, and sign-off's slack check on the routed level
+   * - 25
+     - Scan shift: hold at FF between registers on different leaf drivers has 7.8 ps of slack with no skew, and every cluster boundary on a chain is such a path. A shift path from a ``ring_clk`` register to a ``clk`` register would fail hold by about 170 ps.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, so hold repair covers the shift paths, and the chains are walked leaf by leaf. No chain crosses a clock (chain 15 holds the ring domain alone), so the second case cannot occur.
+     - hold repair at the clock tree and global route stages, sign-off's slack check in ``shift``, and the scan shift simulation of the final netlist
+   * - 26
+     - A trunk on the track beside a reserved M6 or M7 track is 32 nm from a chip feedthrough that may later use that track, half the trunk's double spacing.
+     - low
+     - None in the block. The reserved tracks are blocked in the block's layout and the rule report measures trunk spacing only to the block's own shapes, so the spacing to a future feedthrough is left to the chip's router, which the integration notes say.
+     - not covered
+   * - 27
+     - The section gave both 50 ps and 60 ps as the clock pin slew limit at TT.
+     - low
+     - The limit is sign-off's 60 ps at TT. The clock tree stage aims at 50 ps at TT on its own estimate, and the section says so.
+     - clock tree stage of runs, Clock leaf drivers: 38.4 ps at TT at most; sign-off's clocks check
 
 All twelve testbench runs pass on the RTL at TOKEN_WIDTH = 6 in the sign-off command's design and bench stages, and the figures in the last column come from that run. Both Murphi models pass in one run of ``make model``, which is not part of CI. The per-unit cell counts are in the first synthesis record. The pin and floorplan check passed on the first placed database. Row 12 rests on one global route made by hand on the first placed database, whose figures are in the run record. The flow has no global-route stage yet. The order queue and operand store changes made while the RTL was written (an event pipeline of one stage, no marker buffer, operand memory slots that hold beats) are covered by the models and runs listed, and have not had a separate review of the kind that produced rows 1 to 13.
 

@@ -268,28 +268,26 @@ Hand-off views
      - KLayout from the final DEF with the kit's cell layouts. The SRAM macros are empty cells, since the kit has no layout for them.
    * - LEF abstract
      - views/yacuiba_iou.lef
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the M6 and M7 covers cut into strips that leave every reserved track open
    * - Netlist
      - 6_final.v
      - the final database without taps and filler, with scan, clock tree and hold buffers, and without supply connections
    * - SPEF
-     - views/yacuiba_iou.spef
-     - one extraction with the platform's RC rules, which serve both corners
-   * - SDC, ``func``
-     - views/yacuiba_iou.sdc
-     - the functional constraints read after the clock tree and written out with propagated clocks
-   * - SDC, ``shift``
-     - constraints/yacuiba_iou.shift.sdc
-     - the shift constraints as kept in the repository, not written out after the tree
+     - build/flow/views/yacuiba_iou_SS.spef, _TT, _FF
+     - one extraction a corner with the platform's RC rules
+   * - SDC
+     - build/flow/views/yacuiba_iou_func.sdc, _shift.sdc
+     - each mode's constraints read after the clock tree and written out with propagated clocks
    * - Liberty
-     - views/yacuiba_iou_slow.lib, views/yacuiba_iou_fast.lib
-     - ``write_timing_model`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each in a session of its own, with the SPEF and the functional constraints without their driving cell
+     - views/yacuiba_iou_SS.lib, _TT.lib, _FF.lib
+     - ``write_timing_model`` at SS, TT and FF, each in a session with that corner alone, from the SPEF of the corner and the functional constraints without their driving cell
+
+The LEF abstract and the three Liberty models are committed in views/ (``make views-commit``), and sign-off's rebuilt check proves them current against the final database. The timing models leave out the 5% OCV derates of the constraints and give one clock-to-output arc for each output, from its latest path, so a hold check at the chip against them is optimistic (runs, Hand-off views and timing models).
 
 Open points
 -----------
 
 - The views come from a level that is not signed off. Its setup, hold, slew and clock misses are the open items of the sign-off (README, Status).
-- ``make views`` writes no TT timing model, one SPEF in place of one per corner, and no ``shift`` SDC after the tree. The ``shift`` constraints in the repository read the sign-off tool's own SDC procedures, so they do not stand alone outside this flow.
-- The LEF abstract blocks every layer from M1 to M9 over the whole die, the reserved M6 and M7 tracks included, so a chip router that reads it cannot use those tracks. The abstract needs openings on them.
-- Whether a feedthrough on a reserved track keeps the double spacing of a clock trunk on the track beside it has not been checked.
+- No check confirms that the block's metal stays out of the open bands of the LEF abstract, and no chip router has read it.
+- A clock trunk of the block may lie on the track beside a reserved track. Its double spacing is kept to the block's own shapes only, so a chip feedthrough on that reserved track sees the layer's minimum spacing to it, and the chip's router must allow for that.
 - The GDS holds no SRAM layout, so the chip's merge must supply the macros.

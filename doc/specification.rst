@@ -285,11 +285,33 @@ The workload run sends 110 writes of 16 beats per stream at the 256 B granule ov
 Clocks
 ------
 
-``clk`` has a single tree from its east pin at mid-height. A BUFx24 at the pin drives the wire to the root buffer near the middle of the die. The trunk runs on M6 and M7 at double spacing down to the last buffer level, and only leaf nets use M1 to M5. The SRAM clock pins are held out while the tree is built and then hang on the leaf of the register tree nearest each pin. Each of the 88 clock gates has a subtree of three levels below it. The builder's own latency balancing is not used: each gate is moved from the leaf net it was built on to the tree net two levels above, so that its registers arrive closer to the ungated ones (runs, Clock gates higher in the tree).
+``clk`` enters at its east pin at mid-height and has one tree with the same number of stages to every register and SRAM clock pin. Every cell of the tree is SLVT.
 
-- Insertion delay is at most 350 ps at SS, SRAM clock pins included, to balance with the transaction layer and the fabric stops. The design review put the estimate at about 325 ps. The built tree gives 267.8 to 420.3 ps at SS at the registers with placement parasitics (runs, Clock gates higher in the tree), which misses the target.
-- A clock gate is clocked before the registers that compute its enable (the gates at 194.9 to 254.6 ps at SS, the registers at a mean of 349.1 ps, with placement parasitics), so enable paths into the gates lose that difference from their cycle.
-- Port registers lie within 5% of the period (58.8 ps) of the mean clock arrival at every corner, since the ports are timed from that mean. The clock tree stage gives early leaves of port registers a delay buffer of their own, and on the routed level of the current flow every group lies within that window (55.6 ps at most, runs, Clock gates higher in the tree); the timing ECO balances them again on extracted wires, but its output is not taken yet (runs, Timing ECO on the routed level).
+- A BUFx24 at the pin drives a wire of about 140 um to the root, a BUFx24 at the centroid of the tree's sinks. That wire is a trunk and runs on M6 and M7 like the rest.
+- Below the root, an H-tree of BUFx12 to BUFx24 buffers runs on M6 and M7 at double spacing, with no repeaters on its segments. Its third level drives the leaf drivers.
+- Each leaf driver drives one cluster of clock pins directly, and no tree is built below it. A register behind a clock gate hangs on a copy of its gate, and an ungated register or an SRAM on a buffer. A cluster holds the pins of one gate, at most 24 of them within 25 um of width plus height, and its driver is placed at its centroid. Clusters of more than 12 pins get ICGx5 or BUFx12, smaller ones ICGx4 or BUFx8, and each SRAM clock pin (about 25 fF) a BUFx12 of its own.
+
+Each copy of a clock gate takes the original gate's enable and ``test_mode`` nets, so an enable net now drives every copy of its gate, and it is timed and buffered as a data net. The tree builder sees the leaf drivers' clock inputs as its sinks, and only the two root nets are given to it.
+
+The stages of the latest register's clock path at SS, with placement parasitics and clock wires at the M6 estimate (11.9 ohm and 0.18 fF per um), on the clock tree stage's database (runs, Clock leaf drivers):
+
+==========================================  ===========  ============
+Stage                                       Delay (ps)   Arrival (ps)
+==========================================  ===========  ============
+BUFx24 at the pin                           37.2         37.2
+Wire to the root and the root buffer        62.6         99.8
+First H-tree level, 76 um of wire           56.8         156.6
+Second level, 81 um                         54.2         210.8
+Third level, 55 um                          56.4         267.2
+ICGx5 copy and its cluster of 21 pins       40.9         308.1
+==========================================  ===========  ============
+
+An H-tree stage drives six to eight loads over 55 to 80 um of M6 or M7 behind a BUFx24, which takes 54 to 63 ps at SS. The leaf cluster's size comes from the clock pin slew: with 24 pins within 25 um on an ICGx4 the slowest pin saw 62 ps at SS, so clusters of more than 12 pins take the larger driver. On the same database the clock pins' slew at TT is at most 38.4 ps.
+
+- Insertion delay is at most 350 ps at SS on the extracted wires, SRAM clock pins included, to balance with the transaction layer and the fabric stops. At the clock tree stage we aim at 320 ps, keeping 30 ps for extraction, at a register skew of at most 80 ps at SS and at a clock pin slew of at most 50 ps at TT, against sign-off's 60 ps.
+- A copy of a clock gate is clocked one leaf stage before its registers, and before the registers that compute its enable by up to that stage plus the skew, about 50 to 90 ps at SS. Its enable must also meet the gate's own setup time (45 ps for ICGx4 at SS), so an enable path has about 100 to 150 ps less than a path into a D pin. Timing repair sees these paths as usual.
+- In ``shift`` mode ``test_mode`` opens every copy, and the shift paths see the same tree as ``func``. A shift path between registers on different leaf drivers can see the skew between them, and hold repair covers it, since the flow's constraints leave ``scan_en`` free. No chain crosses a clock.
+- Port registers lie within 5% of the period (58.8 ps) of the mean clock arrival at every corner, since the ports are timed from that mean. The clock tree stage gives early leaves of port registers a delay buffer of their own, which adds a stage to those leaves only.
 - The scan chains are stitched by location after global placement and walked again once the tree is built, leaf net by leaf net, so that a shift path seldom joins two subtrees of different delay (runs, Scan restitch).
 - ``ring_clk`` (10 ns) is asynchronous to ``clk`` and drives only the ring node and its synchronizers. Its tree is small and has no insertion target.
 
@@ -363,7 +385,7 @@ The block has full muxed-D scan in 16 chains. Chains 0 to 14 hold the core domai
 - ASAP7 scan flops have only a QN output, and each stage inverts. A chain of n flops delivers its input inverted when n is odd, and the scan shift simulation checks each chain with its parity.
 - Synchronizer flops are non-scan cells and stay out of the chains, and no chain ends on a synchronizer's first stage.
 
-The 88 clock gates are explicit ``iou_clock_gate`` instances around ICGx1: 12 on the ingress pin slots, 32 on the write buffer entries, 16 on the port output registers, 16 in the order queues (head, second entry and the two staging slots) and 12 in the atomic store (gather and beat registers). Their test enable is ``test_mode``, which opens all gates during shift.
+The 88 clock gates are explicit ``iou_clock_gate`` instances around ICGx1: 12 on the ingress pin slots, 32 on the write buffer entries, 16 on the port output registers, 16 in the order queues (head, second entry and the two staging slots) and 12 in the atomic store (gather and beat registers). Their test enable is ``test_mode``, which opens all gates during shift. The clock tree stage copies each gate into one leaf driver per cluster of its registers (see Clocks), and every copy keeps the gate's enable and ``test_mode``.
 
 Modes
 ~~~~~

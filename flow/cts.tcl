@@ -5,83 +5,22 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # Trunks run on M6 and M7, whose resistance per micron is a quarter of the platform's clock default.
 set_wire_rc -clock -layer [lindex $trunk_layers 0]
 
-# SRAM CLOCK PINS
-set sram_clock_pin clk
-# The tree builder would give the SRAMs a macro tree of their own, balanced apart from the
-# registers. Their clock pins leave the net during the build and join the register tree after it.
-set sram_pins {}
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} continue
-  set iterm [$inst findITerm $sram_clock_pin]
-  lappend sram_pins [list $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-puts "[llength $sram_pins] SRAM clock pins held out of the build"
+# LEAF DRIVERS
+source flow/clock_leaf_drivers.tcl
+lassign [clock_leaf_drivers_run clk] gates clones buffers leaf_lines
+puts "clock leaf drivers: $clones copies of $gates clock gates, $buffers buffers"
+foreach line $leaf_lines { puts "  $line" }
 
 # TREE
-# SLVT buffers keep the insertion delay of the core tree under its 350 ps cap at SS.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_root_buffer BUFx12_ASAP7_75t_SL
-# The builder's own latency balancing is left out: the clock gates are moved up the tree below.
+# Only the two root nets get a tree, so nothing is built below the leaf drivers. SLVT buffers
+# up to BUFx24 keep each trunk stage near 30 ps at SS, and with no repeaters on the H-tree's
+# segments the trunk has four levels (runs, Clock leaf drivers).
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -apply_ndr none -no_insertion_delay
+  -clk_nets {clk ring_clk} -sink_clustering_enable -distance_between_buffers 100 \
+  -apply_ndr none
 set_propagated_clock [all_clocks]
-
-# Each SRAM clock pin joins the nearest leaf net of the tree built from its own clock net.
-proc buffer_input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
-proc tree_root {net} {
-  while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
-    set upper [buffer_input_net $driver]
-    if {$upper eq "NULL"} { return $net }
-    set net $upper
-  }
-}
-proc leaf_nets {} {
-  set leaves {}
-  foreach net [[block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-      if {[[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
-    }
-    if {$driver ne "" && $sinks && [string match BUF* [[$driver getMaster] getName]]} {
-      lappend leaves [list $net $driver [[tree_root $net] getName]]
-    }
-  }
-  return $leaves
-}
-proc distance {iterm inst} {
-  set pin [$iterm getBBox]
-  lassign [$inst getLocation] x y
-  return [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
-}
-set leaves [leaf_nets]
-foreach entry $sram_pins {
-  lassign $entry iterm old_net
-  set root [$old_net getName]
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net driver leaf_root
-    if {$leaf_root ne $root} continue
-    set d [distance $iterm $driver]
-    if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $net] }
-  }
-  if {$best eq ""} { error "no leaf of the tree of $root for [[$iterm getInst] getName]" }
-  $iterm connect [lindex $best 1]
-  puts "SRAM [[$iterm getInst] getName] clock ($root) on [[lindex $best 1] getName], [microns [lindex $best 0]] um from its buffer"
-}
 
 # CLOCK INPUT BUFFER
 # The clk pin is on the east edge and the tree's root near the middle of the die. A large buffer
@@ -111,14 +50,6 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# CLOCK GATES
-source flow/clock_gate_hoist.tcl
-lassign [clock_gate_hoist_run {estimate_parasitics -placement}] hoisted hoist_target hoist_lines
-puts [format "clock gate hoist: %d of %d gates moved up, ungated registers' mean %.1f ps at SS" \
-  $hoisted [llength $hoist_lines] $hoist_target]
-foreach line $hoist_lines { puts "  $line" }
-estimate_parasitics -placement
-
 # WIDE CLOCK LEAVES
 # The tree is built on the trunk layers' resistance, but its leaf nets are routed on M2 to M4:
 # on the first sign-off's extraction 167 register clock pins saw up to 205 ps of slew at TT
@@ -140,8 +71,13 @@ source flow/port_balance.tcl
 # The new shift nets are checked for slew, capacitance and fanout with the rest. The flow holds
 # test_mode at 0, so its net to the clock gates' SE pins looked constant and was never buffered
 # (6.3 ns of slew at SS on the first sign-off): the case analysis is lifted for this repair.
+# Slew and capacitance are repaired with a margin, since the routed wires of the crossbar's long
+# nets came out slower than placement estimated (391 ps at SS against 320 on the first
+# sign-off of the routed level, runs, Clock gates higher in the tree).
+set slew_margin 20
+set cap_margin 20
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_clock_nets
 pad_wide_cells

@@ -118,7 +118,7 @@ final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/netlist.tcl $(FLOW_DIR)/clock_gate_hoist.tcl $(FLOW_DIR)/clock_leaf_split.tcl $(FLOW_DIR)/port_balance.tcl $(COMMON) $(FLOW_SDC))
+	$(call stamp_inputs,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/netlist.tcl $(FLOW_DIR)/clock_leaf_drivers.tcl $(FLOW_DIR)/clock_leaf_split.tcl $(FLOW_DIR)/port_balance.tcl $(COMMON) $(FLOW_SDC))
 $(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/cts.inputs
 	$(call STAGE,$(FLOW_DIR)/cts.tcl,4_1_cts)
 

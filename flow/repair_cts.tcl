@@ -9,7 +9,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Hold is repaired at FF with a margin on top of the SDC's own 10 ps.
-set setup_margin 0
+set setup_margin 20
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 pad_wide_cells

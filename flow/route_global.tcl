@@ -21,13 +21,18 @@ puts [format "before repair: setup worst_slack %.1f ps, hold worst_slack %.1f ps
 # Wires now follow their routes, so slew, setup and hold are repaired again. Each repair is
 # legalized and its nets routed again incrementally.
 pad_wide_cells
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+# The routed and extracted level read 21.7 ps of setup and 14.8 ps of hold worse than the
+# global route's estimate (runs, Clock gates higher in the tree), so both are repaired here with
+# margins that cover that gap.
+set setup_margin 30
+set hold_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
