@@ -132,7 +132,14 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_global.tcl,5_1_grt)
 
-$(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE
+# The clock trunks are routed alone first and then held, so that the detailed route lays the
+# other nets around them.
+$(BUILD_DIR)/trunk.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/eco_routing.tcl $(FLOW_ROOT)/scripts/report_common.tcl $(COMMON))
+$(BUILD_DIR)/5_2_trunk.odb: $(BUILD_DIR)/trunk.inputs
+	$(call STAGE,$(FLOW_DIR)/trunk_route.tcl,5_2_trunk,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_2_trunk.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/route_detail.tcl $(COMMON))
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_detail.tcl,5_2_route,$(ROUTE_THREADS))

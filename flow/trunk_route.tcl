@@ -1,0 +1,208 @@
+source scripts/report_common.tcl
+source flow/eco_routing.tcl
+read_db $build_dir/5_1_grt.odb
+if {![grt::have_routes]} { error "5_1_grt.odb holds no global route" }
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+
+# CLOCK TRUNKS
+# Traced from the clock ports through buffers, inverters and clock gates, as the rule report
+# traces them: a net of the network whose loads are all such cells is a trunk.
+proc tree_output {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]] && $pin eq "A"} { set output Y
+  } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} { set output GCLK
+  } else { return "" }
+  return [[$iterm getInst] findITerm $output]
+}
+
+set trunks [dict create]
+set pending {}
+foreach port $clock_ports {
+  set bterm [[block] findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
+}
+set seen {}
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $seen [$net getId]]} continue
+  dict set seen [$net getId] 1
+  set loads 0
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set output [tree_output $iterm]
+    if {$output eq ""} continue
+    incr tree_loads
+    if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+  }
+  if {$loads && $loads == $tree_loads} { dict set trunks [$net getId] $net }
+}
+if {![dict size $trunks]} { error "no clock trunk traced from $clock_ports" }
+dict for {id net} $trunks {
+  if {[$net getNonDefaultRule] eq "NULL"} { error "trunk [$net getName] has no non-default rule" }
+  if {![llength [$net getGuides]]} { error "trunk [$net getName] has no global route guide" }
+}
+puts "[dict size $trunks] clock trunks traced from [join $clock_ports {, }]"
+
+# TRUNKS ALONE
+# Every other net gives up its guides for this route, so the router takes up the trunks alone.
+set saved_guides [dict create]
+foreach net [[block] getNets] {
+  if {[dict exists $trunks [$net getId]] || ![llength [$net getGuides]]} continue
+  dict set saved_guides [$net getId] [guide_list $net]
+  $net clearGuides
+}
+puts "guides set aside on [dict size $saved_guides] nets"
+
+# PIN WINDOWS
+# Given only its guides, the router laid 14,267 trunk shapes on M2 to M5 away from their pins,
+# mostly M5 and M4 runs up to 66 um from a pin. M3 to M5 are therefore blocked for this route
+# everywhere but in a window of the stub reach around each trunk pin, and on M2 each window is
+# only fenced by a thin blockage, since a blockage over all of M2 would cover the other cells'
+# pin access. A trunk can then leave M6 and M7 only inside the windows. The blockages are
+# taken out again after the route. With M6 as the router's bottom layer instead, it found no
+# via stack up from 134 pins (DRT-0255) and outgrew 16 GB.
+set reach [dbu $trunk_stub_reach]
+set die [[block] getDieArea]
+set windows {}
+dict for {id net} $trunks {
+  foreach box [concat [lmap iterm [$net getITerms] { $iterm getBBox }] [lmap bterm [$net getBTerms] { $bterm getBBox }]] {
+    lappend windows [list [expr {max([$box xMin] - $reach, [$die xMin])}] [expr {max([$box yMin] - $reach, [$die yMin])}] \
+      [expr {min([$box xMax] + $reach, [$die xMax])}] [expr {min([$box yMax] + $reach, [$die yMax])}]]
+  }
+}
+
+# Die less the windows, as rectangles: bands between window edges, each band's gaps merged
+# with the same gaps of the band below.
+set edges [lsort -integer -unique [concat [$die yMin] [$die yMax] {*}[lmap window $windows { lrange $window 1 1 }] \
+  {*}[lmap window $windows { lindex $window 3 }]]]
+set by_bottom [lsort -integer -index 1 $windows]
+set next 0
+set active {}
+set open [dict create]
+set open_rects {}
+set gaps_below {}
+set outside {}
+foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+  while {$next < [llength $by_bottom] && [lindex $by_bottom $next 1] <= $bottom} {
+    lappend active [lindex $by_bottom $next]
+    incr next
+  }
+  set active [lmap window $active { expr {[lindex $window 3] > $bottom ? $window : [continue]} }]
+  set gaps {}
+  set x [$die xMin]
+  foreach window [lsort -integer -index 0 $active] {
+    lassign $window x1 - x2
+    if {$x1 > $x} { lappend gaps [list $x $x1] }
+    set x [expr {max($x, $x2)}]
+  }
+  if {$x < [$die xMax]} { lappend gaps [list $x [$die xMax]] }
+  set still [dict create]
+  foreach gap $gaps {
+    if {[dict exists $open $gap]} {
+      dict set still $gap [dict get $open $gap]
+    } else {
+      dict set still $gap $bottom
+    }
+  }
+  dict for {gap start} $open {
+    if {![dict exists $still $gap]} { lappend outside [list [lindex $gap 0] $start [lindex $gap 1] $bottom] }
+  }
+  set open $still
+}
+dict for {gap start} $open { lappend outside [list [lindex $gap 0] $start [lindex $gap 1] [$die yMax]] }
+
+set blockages {}
+foreach name {M3 M4 M5} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  foreach rect $outside { lappend blockages [odb::dbObstruction_create [block] $layer {*}$rect] }
+}
+
+# M2 fences, cut where they cross any window.
+set fence [dbu 0.1]
+set bin [dbu 10.0]
+set bins [dict create]
+foreach window $windows {
+  lassign $window x1 y1 x2 y2
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} { dict lappend bins $bx,$by $window }
+  }
+}
+
+proc bar_pieces {x1 y1 x2 y2} {
+  global bins bin
+  set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+  set cuts {}
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach window [dict get $bins $bx,$by] {
+        lassign $window wx1 wy1 wx2 wy2
+        if {$wx2 <= $x1 || $wx1 >= $x2 || $wy2 <= $y1 || $wy1 >= $y2} continue
+        lappend cuts [expr {$horizontal ? [list $wx1 $wx2] : [list $wy1 $wy2]}]
+      }
+    }
+  }
+  set low [expr {$horizontal ? $x1 : $y1}]
+  set high [expr {$horizontal ? $x2 : $y2}]
+  set pieces {}
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut from to
+    if {$from > $low} { lappend pieces [list $low $from] }
+    set low [expr {max($low, $to)}]
+  }
+  if {$low < $high} { lappend pieces [list $low $high] }
+  return [lmap piece $pieces {
+    lassign $piece from to
+    expr {$horizontal ? [list $from $y1 $to $y2] : [list $x1 $from $x2 $to]}
+  }]
+}
+
+set m2 [[ord::get_db_tech] findLayer M2]
+foreach window $windows {
+  lassign $window x1 y1 x2 y2
+  set bars [list \
+    [list [expr {$x1 - $fence}] [expr {$y1 - $fence}] [expr {$x2 + $fence}] $y1] \
+    [list [expr {$x1 - $fence}] $y2 [expr {$x2 + $fence}] [expr {$y2 + $fence}]] \
+    [list [expr {$x1 - $fence}] $y1 $x1 $y2] \
+    [list $x2 $y1 [expr {$x2 + $fence}] $y2]]
+  foreach bar $bars {
+    foreach piece [bar_pieces {*}$bar] {
+      lassign $piece px1 py1 px2 py2
+      set px1 [expr {max($px1, [$die xMin])}]
+      set py1 [expr {max($py1, [$die yMin])}]
+      set px2 [expr {min($px2, [$die xMax])}]
+      set py2 [expr {min($py2, [$die yMax])}]
+      if {$px1 >= $px2 || $py1 >= $py2} continue
+      lappend blockages [odb::dbObstruction_create [block] $m2 $px1 $py1 $px2 $py2]
+    }
+  }
+}
+puts "[llength $windows] trunk pin windows, [llength $outside] blockages a layer on M3 to M5, [llength $blockages] in all"
+
+set drc_file $build_dir/reports/5_2_trunk_drc.rpt
+detailed_route -droute_end_iter 24 -or_seed 1 -verbose 1 -output_drc $drc_file
+foreach obstruction $blockages { odb::dbObstruction_destroy $obstruction }
+lassign [drc_report_nets $drc_file] markers
+if {$markers} {
+  write_db $build_dir/5_2_trunk_markers.odb
+  error "the trunk route left $markers markers ($drc_file)"
+}
+
+# TRUNKS HELD
+# A trunk keeps its wire and loses its guides, and the detailed route then keeps it as it is,
+# as it keeps every net without a guide. The other nets get their guides back.
+set unwired {}
+dict for {id net} $trunks {
+  if {[$net getWire] eq "NULL"} { lappend unwired [$net getName] }
+  $net clearGuides
+}
+if {[llength $unwired]} { error "trunks without a wire: [llength $unwired] ([lrange $unwired 0 4])" }
+dict for {id guides} $saved_guides {
+  guides_restore [odb::dbNet_getNet [block] $id] $guides
+}
+
+write_db $build_dir/5_2_trunk.odb
