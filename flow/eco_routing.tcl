@@ -92,3 +92,34 @@ proc drc_report_nets {file} {
   if {$markers && !$named} { incr unnamed }
   return [list $markers [dict values $nets] $unnamed]
 }
+
+# HELD WIRES
+# A net with a wire and no guide is kept by the detailed router. Its wire is recorded as the raw
+# stream of opcodes and operands, so that a route can be checked afterwards for having left it.
+proc wire_stream {wire} {
+  set stream {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend stream [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $stream
+}
+
+proc held_wires {} {
+  set held [dict create]
+  foreach net [[block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [llength [$net getGuides]]} continue
+    dict set held [$net getName] [wire_stream $wire]
+  }
+  return $held
+}
+
+# Names of the held nets whose wire is gone or differs from the recorded stream.
+proc moved_wires {held} {
+  set moved {}
+  dict for {name stream} $held {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_stream [$net getWire]] ne $stream} { lappend moved $name }
+  }
+  return $moved
+}

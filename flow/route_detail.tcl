@@ -1,11 +1,21 @@
 source flow/common.tcl
-read_db $build_dir/5_1_grt.odb
-if {![grt::have_routes]} { error "5_1_grt.odb holds no global route" }
+source flow/eco_routing.tcl
+read_db $build_dir/5_2_trunk.odb
+if {![grt::have_routes]} { error "5_2_trunk.odb holds no global route" }
 
 # DETAILED ROUTE
+# The clock trunks come routed from the trunk stage and without guides, so the router keeps
+# them and lays every other net around them. The route fails if a trunk's wire has changed.
+set held [held_wires]
+puts "[dict size $held] routed nets without a guide are held"
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 detailed_route -droute_end_iter 24 -or_seed 1 -verbose 1 \
   -output_drc $build_dir/reports/5_2_route_drc.rpt
+set moved [moved_wires $held]
+if {[llength $moved]} {
+  write_db $build_dir/5_2_route_moved.odb
+  error "the detailed route changed the wires of [llength $moved] held nets: [lrange $moved 0 4]"
+}
 
 # FILL
 # The routed database is kept before fill, so that a failed fill costs no second route. Fill
