@@ -22,6 +22,7 @@ Every run that decided something, newest last. Timing is at SS with 5% OCV and 3
 14 Clock gates up the tree          clock tree      +0.3      0.0       +10.0   \-        \-      15,713 um2 (11)
 15 Clock gates up the tree          global route    -0.1      -0.1      +5.0    0         \-      15,745 um2 (12)
 16 Clock gates up the tree          detailed route  -21.7     -125.8    -9.8    0         0       15,745 um2 (12)
+17 Clock trunks alone (13)          trunk route     \-        \-        \-      \-        37      \-
 == ===============================  ==============  ========  ========  ======  ========  ======  ==================
 
 Hold in run 2 is with ideal clocks, and from run 3 on it is at FF with propagated clocks. DRC in run 5 is the detailed router's count after its first pass. (1) From one global route run by hand on the placed database, outside the flow. (2) Run 3 is the second of the four clock tree trials, after timing repair with placement parasitics; the other three trials are in its record. (3) Standard cells after the clock tree and timing repair (110,926 cells, 16,000 of them hold buffers), taps and fill aside, from the floorplan report on the repaired database. (4) 101,103 cells, 5,891 of them hold buffers from the clock tree stage, from the floorplan report on the globally routed database. (5) The detailed router's own count; sign-off's DRC passed on its 107 sampled windows.
@@ -37,3 +38,5 @@ Row 11 is the detailed route of run 10, started again on the same globally route
 Rows 12 and 13 are the timing ECO on the routed database of row 11 (commit 4acc411 and later, 12 threads) and the reroute of its route's last markers (runs, Timing ECO on the routed level). (9) Slack from the flow's timing report on the ECO route's own extracted wires, with its 408 markers still in place, not sign-off's; the SRAM views are typical only, so these are estimates. (10) The first of up to three rounds; the run died in the second, and neither the timing report nor sign-off has read a reroute database.
 
 Row 14 is the flow rebuilt on a new machine with the clock gates moved two levels up the tree in place of the builder's latency balancing (commit a34e61b, 12 threads; runs, Clock gates higher in the tree). Its slack is from the clock tree stage's repair on placement parasitics. (11) 100,666 cells, 5,965 of them hold buffers from the clock tree stage, from the floorplan report on the repaired clock tree database. Row 15 is the same run's global route, with slack from its repair on its own parasitics. (12) 100,945 cells, from the floorplan report on the globally routed database. Row 16 is its detailed route, with slack from the flow's timing report on its own extraction (estimates, typical-only SRAM views, not sign-off's) and the router's count after its last pass.
+
+Row 17 is the trunk route of commit 3cf0be7 alone, on a copy of row 15's globally routed database and 6 threads, stopped in its eighth pass (runs, Clock trunks routed ahead of the signal nets). (13) The router's count after its seventh pass; the signal nets were not routed.
