@@ -8,8 +8,8 @@ Cause
 
 The detailed router takes a guide as a preference, not a bound. Given the trunks alone, with the guides of every other net cleared, it still laid 14,267 trunk shapes below M6 away from a pin, so congestion with the signal nets is not the cause. Most of them were M5 (10,184) and M4 (3,814) wires, up to 66 um from the nearest pin of their net, so the router used M5 and M4 for runs between pins and not only for stubs.
 
-Fix
----
+Trunk route stage
+------------------
 
 A new stage, ``flow/trunk_route.tcl`` (``5_2_trunk.odb``), sits between the global and the detailed route:
 
