@@ -132,6 +132,16 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_global.tcl,5_1_grt)
 
+# The clock trunks routed alone, as a trial outside the route chain: the trunk route still
+# leaves trunk shapes below M6 and stalls at 37 markers (runs, Clock trunks routed ahead of the
+# signal nets), so the detailed route does not read its database yet.
+.PHONY: trunk-route
+trunk-route: $(BUILD_DIR)/5_2_trunk.odb
+$(BUILD_DIR)/trunk.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/eco_routing.tcl $(FLOW_ROOT)/scripts/report_common.tcl $(COMMON))
+$(BUILD_DIR)/5_2_trunk.odb: $(BUILD_DIR)/trunk.inputs
+	$(call STAGE,$(FLOW_DIR)/trunk_route.tcl,5_2_trunk,$(ROUTE_THREADS))
+
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/route_detail.tcl $(COMMON))
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs

@@ -8,7 +8,8 @@ set_wire_rc -clock -layer [lindex $trunk_layers 0]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Hold is repaired at FF with a margin on top of the SDC's own 10 ps.
+# Hold is repaired at FF with a margin on top of the SDC's own 10 ps. A margin of 25 ps here
+# needed more than 19,653 buffers, where the buffer limit stopped it (RSZ-0060).
 set setup_margin 20
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -27,12 +27,16 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 # The routed and extracted level read 21.7 ps of setup and 14.8 ps of hold worse than the
-# global route's estimate (runs, Clock gates higher in the tree), so both are repaired here with
-# margins that cover that gap.
+# global route's estimate (runs, Clock gates higher in the tree). Setup is repaired here with a
+# margin that covers that gap. A hold margin of 20 ps left 17,624 endpoints to repair on these
+# parasitics, and that repair had not ended after 27 minutes, so hold keeps 10 ps here and the
+# timing ECO repairs the rest on the extracted wires.
 set setup_margin 30
-set hold_margin 20
+set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# The hold repair keeps the setup margin, since without it the hold buffers took setup from
+# +30.6 to +1.3 ps.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,0 +1,80 @@
+Clock leaf drivers
+==================
+
+The tree of runs "Clock gates higher in the tree" missed the insertion limit on its routed level (419.1 ps at SS against 350) and sign-off's clock pin slew at TT (209.1 ps at 85 pins against 60). A gated register sat the clock gate and a subtree of three levels deeper than an ungated one, and moving the gates up the tree moved that gap up with them. Its worst setup path was that gap: a gated launch at 311.1 ps against an ungated capture at 235.2 ps. The gates were the synthesized ICGx1, which drove whole subtree nets, and their leaves gave the slew misses.
+
+Structure
+---------
+
+Each register and SRAM clock pin now hangs exactly one stage below the trunk (flow/clock_leaf_drivers.tcl, before the tree is built). The clock pins of each of the 88 clock gates, and the ungated ones, are bisected by location into clusters of at most 24 pins within 25 um of width plus height. Each cluster gets its own driver at its centroid: a copy of its clock gate with the gate's enable and ``test_mode`` nets, or a buffer. The tree builder is then given only the two root nets (``-clk_nets {clk ring_clk}``), so it builds the H-tree down to the drivers' clock inputs and nothing below them. The specification, Clocks, gives the structure and its stage budget, and the design review (rows 21 to 27) the faults that a review of that section found before it was built.
+
+Trials
+------
+
+All trials ran on the placed database of commit 24cbd4b outside the flow's folder, on two threads, and were judged at the clock tree with placement parasitics and clock wires at the M6 estimate (scratch scripts, not committed). Figures are the registers' and SRAMs' clock arrivals at SS, and the slowest clock pin's slew at SS with the drivers as placed, before timing repair.
+
+=== ==========================================================  =======  =======  =======  ========
+No. Trial                                                        Min      Mean     Max      Slew
+=== ==========================================================  =======  =======  =======  ========
+A   24 pins a cluster, no span limit                            289.0    335.1    378.2    176.0
+B   24 pins within 25 um                                        238.9    \-       329.5    62.2
+C   B, tree's sink clusters of 20 within 80 um                  286.0    \-       357.5    63.5
+D   32 pins within 30 um, ICGx8DC and BUFx12 drivers            312.2    \-       386.4    57.1
+E   B without ``-no_insertion_delay``                           256.4    299.6    329.5    62.2
+F   E with ``-balance_levels`` and ``-no_insertion_delay``      256.4    \-       329.5    62.2
+G   F, driver size by cluster size (ICGx1 to ICGx4)             235.1    \-       327.1    62.2
+I   E, tree buffers BUFx12 to BUFx24, BUFx24 root               249.0    284.9    313.5    62.3
+J   I, a buffer every 60 um on the H-tree's segments            259.1    \-       317.8    62.2
+K   I, tree's sink clusters of 20 within 60 um                  260.2    \-       324.7    62.7
+L   I, tree's sink clusters of 5 within 30 um                   293.5    \-       363.7    62.2
+=== ==========================================================  =======  =======  =======  ========
+
+Left free, the tree builder built a tree of its own below every cluster driver (a first attempt at A, stopped once its log showed it), so every trial gives it only the two root nets. A span limit on the clusters (B) took the largest cluster from 137.5 um to 24.9 um and the slowest leaf from 176.0 to 62.2 ps. The builder's own options for its latency and levels changed nothing once it built no tree below the drivers (E, F). Its sink clustering did worst when it made fewer, larger groups (C, D), since each group then spanned more wire, or many small ones (L), which added H-tree levels. The trunk stages took 65 to 70 ps each on BUFx12 with fan-outs of 11 to 16 (E), and BUFx16f and BUFx24 in the tree took about 15 ps off each (I). In I the latest pin was an SRAM's, at 313.5 ps behind a BUFx4 of 56 ps, and the slowest leaf was a cluster of 24 pins on an ICGx4.
+
+The flow took trial I with two changes: a BUFx12 on each SRAM clock pin, and ICGx5 or BUFx12 on clusters of more than 12 pins. ICGx8DC was tried first for those clusters, and the detailed placer could not legalize any of them::
+
+  [INFO DPL-0034] Detailed placement failed on the following 419 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+With ICGx5 in their place the same database legalized with a largest move of 10.3 um.
+
+The flow
+--------
+
+``make route-global NUM_CORES=12`` from the placed database of commit 24cbd4b, with the leaf drivers, slew and capacitance repaired with a margin of 20% at the clock tree and global route stages, and setup and hold margins of 20 and 10 ps after the tree and of 30 and 20 ps after the global route. The tree stage's log::
+
+  clock leaf drivers: 1281 copies of 88 clock gates, 285 buffers
+  [INFO CTS-0098] Clock net "clk"
+  [INFO CTS-0099]  Sinks 1932
+  [INFO CTS-0102]  Path depth 3 - 4
+  port balance: 0 delay buffers; last round mean 283.5 ps at SS, 0 early leaves, 0 late arrivals (window 41.2 ps)
+
+``make clock-report CLOCK_DB=build/flow/4_cts.odb`` on the repaired clock tree database::
+
+  PASS  SS: 20492 pins (9 SRAM), min 252.2 ps, mean 285.0 ps, max 308.6 ps, skew 56.4 ps
+  info  FF: 20492 pins (9 SRAM), min 177.8 ps, mean 201.9 ps, max 223.0 ps, skew 45.2 ps
+        SRAM clock pins at SS: 269.8, 270.4, 283.4, 284.4, 284.6, 288.5, 288.7, 289.8, 289.8 ps
+
+The clock pins' slew at TT on the same database, with TT Liberty and the flow's estimate, was at most 38.4 ps (median 24.0 ps). No clock pin was over 50 ps, so the leaf split added no buffer and every port register group stayed within 27.2 ps of its mean at SS.
+
+============================  ============  ============  =================
+Clock tree stage, SS          Gates up      Leaf          Target
+                              the tree      drivers
+============================  ============  ============  =================
+Latest register or SRAM       420.3 ps      308.6 ps      320 ps
+Skew over the registers       152.5 ps      56.4 ps       80 ps
+Mean arrival                  349.1 ps      285.0 ps      \-
+Setup before repair           -9.7 ps       -57.9 ps      \-
+Hold buffers after the tree   5,965         5,725         \-
+============================  ============  ============  =================
+
+Setup before repair is worse. Its worst path runs from an ingress read slot through the token stage into the enable of a write buffer entry gate's copy, which is clocked at 215.5 ps against the launch at 289.8 ps, and the copy's own setup takes 40.9 ps more::
+
+  g_stream[3].u_ingress/read_slot[2]$_SDFFE_PN0P_/CLK          289.8
+  ...
+  g_stream[3].u_write_buffer/g_entry[1].u_entry_gate/u_cell_leaf3/ENA (ICGx5_ASAP7_75t_SL)   1394.4
+  clock network delay (propagated)     215.5
+  library setup time                   -40.9
+  slack (VIOLATED)                     -58.5
+
+Repair after the tree reached +20.3 ps of setup and +10.0 ps of hold.
