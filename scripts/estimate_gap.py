@@ -284,6 +284,14 @@ def compare_layers(directory, extracted_spef):
             routed_length = sum(routed[name][1][k] for name in both)
             guide_length = sum(guided[name][1][k] for name in both)
             print(f"    {layer}: routed {routed_length:9.0f} um, guides {guide_length:9.0f} um")
+        # Nets with most of their routed length on M6 and M7 against the rest: on clock nets these
+        # are the trunks under their double-spacing rule.
+        upper = [name for name in both if sum(routed[name][1][5:7]) > 0.5 * sum(routed[name][1])]
+        for label, group in (("mostly M6 and M7", upper), ("the rest", [name for name in both if name not in upper])):
+            if group:
+                c_ratio = sum(extracted[name][0] for name in group) / sum(estimate[name][0] for name in group)
+                r_ratio = sum(extracted[name][1] for name in group) / sum(estimate[name][1] for name in group)
+                print(f"  {label}: {len(group)} nets, extracted over estimate C {c_ratio:.3f}, R {r_ratio:.3f}")
         ratios = sorted(extracted[name][0] / estimate[name][0] for name in both if estimate[name][0] > 0)
         print(f"  per-net C ratio extracted over estimate: median {statistics.median(ratios):.3f}, "
               f"p10 {ratios[len(ratios) // 10]:.3f}, p90 {ratios[9 * len(ratios) // 10]:.3f}")

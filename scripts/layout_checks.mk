@@ -59,3 +59,30 @@ $(CHECKS_DIR)/model_compare_%.rpt: $(CHECKS_DIR)/model_compare_%.inputs
 	  $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/model_compare.tcl || exit 1; done
 	mv $@.partial $@
 .PRECIOUS: $(CHECKS_DIR)/model_compare_%.inputs
+
+# GLOBAL ROUTE ESTIMATE AGAINST THE EXTRACTED ROUTE
+# The worst setup and hold endpoints of each side are timed on the other as well, so the sessions
+# run in turn: extracted, estimate, extracted again, then the shift mode. It judges nothing.
+GAP_GRT_DB ?= $(BUILD_DIR)/5_1_grt.odb
+GAP_ROUTE_DB ?= $(BUILD_DIR)/5_2_route.odb
+GAP_SPEF ?= $(BUILD_DIR)/5_3_eco_routed.spef
+GAP_DIR ?= $(CHECKS_DIR)/estimate_gap
+PYTHON ?= python3
+GAP_RUN = cd $(LAYOUT_ROOT) && BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_HOME=$(FLOW_HOME) GAP_OUT=$(abspath $(GAP_DIR)) \
+  $(1) $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/estimate_gap.tcl
+GAP_EXTRACTED = GAP_SIDE=extracted GAP_DB=$(abspath $(GAP_ROUTE_DB)) GAP_SPEF=$(abspath $(GAP_SPEF))
+GAP_ESTIMATE = GAP_SIDE=estimate GAP_DB=$(abspath $(GAP_GRT_DB))
+.PHONY: estimate-gap
+estimate-gap:
+	rm -rf $(abspath $(GAP_DIR)) && mkdir -p $(abspath $(GAP_DIR))
+	$(call GAP_RUN,$(GAP_EXTRACTED) GAP_MODE=func GAP_NETS=$(abspath $(GAP_DIR))/extracted_nets.txt)
+	cd $(LAYOUT_ROOT) && $(PYTHON) scripts/estimate_gap.py endpoints $(abspath $(GAP_DIR)) extracted func
+	$(call GAP_RUN,$(GAP_ESTIMATE) GAP_MODE=func GAP_SAMPLE=$(abspath $(GAP_DIR))/extracted_nets.txt GAP_NETS=$(abspath $(GAP_DIR))/estimate_nets.txt)
+	cd $(LAYOUT_ROOT) && $(PYTHON) scripts/estimate_gap.py endpoints $(abspath $(GAP_DIR)) estimate func
+	$(call GAP_RUN,$(GAP_EXTRACTED) GAP_MODE=func)
+	$(call GAP_RUN,$(GAP_EXTRACTED) GAP_MODE=shift)
+	cd $(LAYOUT_ROOT) && $(PYTHON) scripts/estimate_gap.py endpoints $(abspath $(GAP_DIR)) extracted shift
+	$(call GAP_RUN,$(GAP_ESTIMATE) GAP_MODE=shift)
+	cd $(LAYOUT_ROOT) && $(PYTHON) scripts/estimate_gap.py paths $(abspath $(GAP_DIR)) > $(abspath $(GAP_DIR))/estimate_gap.rpt.partial
+	cd $(LAYOUT_ROOT) && $(PYTHON) scripts/estimate_gap.py layers $(abspath $(GAP_DIR)) $(abspath $(GAP_SPEF)) >> $(abspath $(GAP_DIR))/estimate_gap.rpt.partial
+	mv $(abspath $(GAP_DIR))/estimate_gap.rpt.partial $(abspath $(GAP_DIR))/estimate_gap.rpt
