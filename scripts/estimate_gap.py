@@ -141,10 +141,12 @@ def compare_paths(directory, mode, check, tag="estimate"):
         same = [name for name in common if estimate[name]["start"] == extracted[name]["start"]]
         ports = sum(extracted[name]["port"] for name in common)
         print(f"    same startpoint on both sides: {len(same)} of {len(common)}; launched at a port: {ports}")
-        for field in ("slack", "launch", "capture", "data", "cell", "wire"):
-            values = [extracted[name][field] - estimate[name][field] for name in same]
-            if values:
-                print(f"    same start, {field:16s} {spread(values)}")
+        registers = [name for name in same if not extracted[name]["port"]]
+        for label, group in (("same start", same), ("register start", registers)):
+            for field in ("slack", "launch", "capture", "data", "cell", "wire"):
+                values = [extracted[name][field] - estimate[name][field] for name in group]
+                if values:
+                    print(f"    {label}, {field:12s} {spread(values)}")
     rows = []
     for name in sides["extracted"][1][:15]:
         if name in estimate:
