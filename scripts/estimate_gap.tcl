@@ -12,7 +12,8 @@ file mkdir $out_dir
 # SDC is read after them: it picks the register nearest the mean clock arrival as the reference
 # of its port delays (sign-off's at_mean_arrival), and without wires that pick is another
 # register.
-read_corner_liberty
+set corners [expr {[info exists ::env(GAP_CORNERS)] ? $::env(GAP_CORNERS) : {slow fast}}]
+read_corner_liberty $corners
 read_db $::env(GAP_DB)
 if {$mode eq "func"} {
   read_sdc $flow_sdc
@@ -25,7 +26,7 @@ if {$side eq "estimate"} {
   if {![grt::have_routes]} { error "$::env(GAP_DB) holds no global route guides" }
   estimate_parasitics -global_routing -spef_file $out_dir/${tag}_$mode.spef
 } else {
-  foreach corner {slow fast} { read_spef -corner $corner $::env(GAP_SPEF) }
+  foreach corner $corners { read_spef -corner $corner $::env(GAP_SPEF) }
 }
 if {$mode eq "shift"} {
   read_sdc constraints/yacuiba_iou.shift.sdc
@@ -40,7 +41,7 @@ close $summary
 # One path an endpoint, as JSON, so that the comparison can split clock, cell and wire delay.
 # An endpoint list from the other side's session adds its endpoints to this side's own worst.
 foreach {check delay corner} {setup max slow hold min fast} {
-  if {$mode eq "shift" && $check eq "setup"} continue
+  if {$corner ni $corners || ($mode eq "shift" && $check eq "setup")} continue
   report_checks -path_delay $delay -corner $corner -group_path_count $path_count -endpoint_path_count 1 -digits 6 \
     -format json > $out_dir/${tag}_${mode}_${check}_worst.json
   set other [expr {$side eq "estimate" ? "extracted" : "estimate"}]
