@@ -100,7 +100,7 @@ Not run or not covered
 ----------------------
 
 - No flow run was made with a new margin or a new RC value, so whether 50 and 25 ps close the routed level is open. The losses come from one pair of levels, and a repair with larger margins moves cells and routes.
-- The shift mode sessions do not reproduce sign-off's figure. With the shift SDC read after the parasitics, their worst hold paths are input ports against the reference register of their input delay (-28.5 ps extracted at ``ingress2_valid`` with both corners loaded, -28.1 ps with FF alone through ``GAP_CORNERS=fast``), and their worst register path is -3.3 ps, against sign-off's -9.8 ps on scan shift paths. Only the register-launched paths of the shift mode are quoted above. The port hold figures depend on which register the SDC takes as reference: the functional SDC with FF alone reads -15.5 ps on ``ingress2_be[0]`` and 199 failing port endpoints in the 200 worst, against -9.8 ps on a scan shift path with both corners. The 48 endpoints that only the estimate's shift session found worst were not timed on the extracted side, nor were the estimate's own worst endpoints in the two trials (8 to 60 a check).
+- The shift mode sessions do not reproduce sign-off's figure. With the shift SDC read after the parasitics, their worst hold paths are input ports against the reference register of their input delay (-28.5 ps extracted at ``ingress2_valid`` with both corners loaded, -28.1 ps with FF alone through ``GAP_CORNERS=fast``), and their worst register path is -3.3 ps, against sign-off's -9.8 ps on scan shift paths. Only the register-launched paths of the shift mode are quoted above. The port hold figures depend on which register the SDC takes as reference: the functional SDC with FF alone reads -15.5 ps at ``ingress2_be[0]`` (TNS -5.82 ns, 199 of its 200 worst failing endpoints at input ports), against -9.8 ps on a scan shift path with both corners loaded. The 48 endpoints that only the estimate's shift session found worst were not timed on the extracted side, nor were the estimate's own worst endpoints in the two trials (8 to 60 a check).
 - The per-layer fit covers a sample of nets, gives effective values that include coupling to whatever lay beside each net, and takes no account of width or spacing other than through the trunk and signal groups. M1 was not fitted.
 - Path reports give arrivals to four significant figures, so a difference on a data path beyond 1 ns carries up to 1 ps of rounding.
 - The clock tree stage's wire estimate and sign-off were not run.
