@@ -92,7 +92,7 @@ No per-layer scale factor brings the global route's estimate to the extraction o
 The gap is therefore covered by margins at the global route's repair. A margin must be at least what an endpoint loses between the two levels:
 
 - Setup: among the 246 endpoints in either side's 200 worst, 38 lose more than 30 ps and the largest loss is 58.9 ps (on the operand SRAM, which keeps positive slack). The 13 endpoints that fail on the extracted wires had +43.9 ps or less on the estimate and lose at most 47.6 ps. A setup margin of 50 ps covers them.
-- Hold: among 390 endpoints, one loses more than 20 ps (the worst scan shift path, 21.7 ps) and 27 lose more than 15 ps. The 42 failing endpoints had +5.1 to +17.5 ps on the estimate. A hold margin of 25 ps covers them. In the shift mode the largest loss was 22.5 ps.
+- Hold: among 390 endpoints, one loses more than 20 ps (the worst scan shift path, 21.7 ps) and 27 lose more than 15 ps. The 42 failing endpoints had +5.1 to +17.5 ps on the estimate. A hold margin of 25 ps covers them. In the shift mode the largest loss was 22.5 ps on a port path and 15.2 ps on a register path.
 
 ``route_global.tcl`` now repairs with 30 ps of setup margin and 20 ps of hold margin, set from the gap between the two worst slacks. On this pair of levels those margins leave 38 setup endpoints and one hold endpoint uncovered. The cost of 50 and 25 ps in buffers, area and route was not measured.
 
