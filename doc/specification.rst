@@ -523,7 +523,7 @@ Logic and clock at the workload's activity       40 to 60
 Total                                            58 to 78
 ===============================================  ==============
 
-Over about 0.048 mm2 this is 1.2 to 1.6 W/mm2. The SRAM figure is the specification's assumption on typical-only views, and the logic figure is a planning estimate until power is computed from the workload run's activity. The M8 and M9 straps are the block's supply pins. Its 3% (about 19 mV at 0.63 V) is measured from the straps. IR drop has not been computed yet.
+Over about 0.048 mm2 this is 1.2 to 1.6 W/mm2. The SRAM figure is the specification's assumption on typical-only views, and the logic figure is a planning estimate. The M9 straps are the block's supply pins, and the 3% limit is measured from them. Sign-off computes power from the workload run's activity (69.6 mW at TT on the routed level of runs, Clock gates higher in the tree) and static IR drop at 0.7 V, where 3% is 21 mV; that run read 0.68% on VDD and 0.48% on VSS. Both are estimates, since the SRAM views are typical only, and the Yacuiba-IOU integration notes give the split.
 
 Model checking
 --------------
