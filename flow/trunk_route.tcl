@@ -5,41 +5,9 @@ if {![grt::have_routes]} { error "5_1_grt.odb holds no global route" }
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 
 # CLOCK TRUNKS
-# Traced from the clock ports through buffers, inverters and clock gates, as the rule report
-# traces them: a net of the network whose loads are all such cells is a trunk.
-proc tree_output {iterm} {
-  set master [[$iterm getInst] getMaster]
-  set pin [[$iterm getMTerm] getName]
-  if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]] && $pin eq "A"} { set output Y
-  } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} { set output GCLK
-  } else { return "" }
-  return [[$iterm getInst] findITerm $output]
-}
-
+# Traced as the rule report traces them.
 set trunks [dict create]
-set pending {}
-foreach port $clock_ports {
-  set bterm [[block] findBTerm $port]
-  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
-}
-set seen {}
-while {[llength $pending]} {
-  set net [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  if {[dict exists $seen [$net getId]]} continue
-  dict set seen [$net getId] 1
-  set loads 0
-  set tree_loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
-    set output [tree_output $iterm]
-    if {$output eq ""} continue
-    incr tree_loads
-    if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-  }
-  if {$loads && $loads == $tree_loads} { dict set trunks [$net getId] $net }
-}
+foreach net [lindex [clock_network] 0] { dict set trunks [$net getId] $net }
 if {![dict size $trunks]} { error "no clock trunk traced from $clock_ports" }
 dict for {id net} $trunks {
   if {[$net getNonDefaultRule] eq "NULL"} { error "trunk [$net getName] has no non-default rule" }

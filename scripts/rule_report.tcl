@@ -155,46 +155,7 @@ proc special_shapes {net} {
 }
 
 # CLOCK NETWORK
-# Traced from the clock ports through buffers, inverters and clock gates. A net of the network
-# whose loads are all such cells is a trunk, and any other is a leaf.
-proc tree_output {iterm} {
-  set master [[$iterm getInst] getMaster]
-  set pin [[$iterm getMTerm] getName]
-  if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]] && $pin eq "A"} { set output Y
-  } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} { set output GCLK
-  } else { return "" }
-  return [[$iterm getInst] findITerm $output]
-}
-
-set trunks {}
-set leaves 0
-set pending {}
-foreach port $clock_ports {
-  set bterm [[block] findBTerm $port]
-  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
-}
-set seen {}
-while {[llength $pending]} {
-  set net [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  if {[dict exists $seen [$net getId]]} continue
-  dict set seen [$net getId] 1
-  set loads 0
-  set tree_loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
-    set output [tree_output $iterm]
-    if {$output eq ""} continue
-    incr tree_loads
-    if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-  }
-  if {$loads && $loads == $tree_loads} {
-    lappend trunks $net
-  } elseif {$loads} {
-    incr leaves
-  }
-}
+lassign [clock_network] trunks leaves
 set trunk_ids {}
 foreach net $trunks { dict set trunk_ids [$net getId] 1 }
 
