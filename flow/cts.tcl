@@ -22,6 +22,38 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# LEAF DRIVERS LEFT WITHOUT A CLOCK
+# The tree builder left one copy of a clock gate (g_stream[2]'s first ingress slot) with its
+# clock pin unconnected, so that its 24 registers had no clock, which sign-off's equivalence
+# check found (runs, Clock leaf drivers). Such a driver joins the tree net of the nearest leaf
+# driver that the builder did connect.
+proc leaf_driver_clock_pin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+  if {[string match clock_leaf_buffer* [$inst getName]]} { return [$inst findITerm A] }
+  return ""
+}
+set orphans {}
+set connected {}
+foreach inst [[block] getInsts] {
+  set pin [leaf_driver_clock_pin $inst]
+  if {$pin eq ""} continue
+  if {[$pin getNet] eq "NULL"} { lappend orphans $inst } else { lappend connected $inst }
+}
+foreach orphan $orphans {
+  lassign [$orphan getLocation] x y
+  set best ""
+  foreach inst $connected {
+    lassign [$inst getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+  }
+  if {$best eq ""} { error "no connected leaf driver for [$orphan getName]" }
+  set net [[leaf_driver_clock_pin [lindex $best 1]] getNet]
+  [leaf_driver_clock_pin $orphan] connect $net
+  puts "leaf driver [$orphan getName] had no clock; joined [$net getName], [microns [lindex $best 0]] um away"
+}
+
 # CLOCK INPUT BUFFER
 # The clk pin is on the east edge and the tree's root near the middle of the die. A large buffer
 # at the pin drives that wire, which the port's own driver took 80 to 110 ps to charge.
@@ -86,5 +118,16 @@ global_connect
 report_clock_skew
 puts [format "setup worst_slack %.1f ps tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts [format "hold worst_slack %.1f ps tns %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+# Every clock pin of a register, an SRAM or a leaf driver must be on a net when the stage ends.
+set unclocked {}
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {CLK clk}} continue
+    if {[$iterm getNet] eq "NULL"} { lappend unclocked [$inst getName] }
+  }
+  set pin [leaf_driver_clock_pin $inst]
+  if {$pin ne "" && [$pin getNet] eq "NULL"} { lappend unclocked [$inst getName] }
+}
+if {[llength $unclocked]} { error "clock pins without a net: [llength $unclocked] ([lrange $unclocked 0 4])" }
 write_db $build_dir/4_1_cts.odb
 

@@ -97,3 +97,13 @@ With 10 ps after the tree and 10 ps at the global route, the hold buffers of the
 There was no overflow on any layer (M6 at 29.4% and M7 at 7.8% of their capacity). The worst setup path is again an ingress read slot into the enable of a write buffer entry gate's copy (+22.7 ps), and the next one the atomic store's priority pointer into the operand SRAM (+23.8 ps). Both figures fall short of the +25 ps of setup and +10 ps of hold that we set for starting the detailed route. The detailed route was started on this database all the same, since a stronger hold repair at this stage did not finish in the time it was given, and the timing ECO on the extracted wires exists for the rest.
 
 The floorplan report on the globally routed database: 99,134 standard cells (15,685 um2, 50.3% of the core with the macros), SLVT 16.97% of instances.
+
+A clock gate copy without a clock
+---------------------------------
+
+Before the detailed route of this database had finished, sign-off's equivalence check was run on a copy of the globally routed database in place of the final one (``signoff run --only equiv``, outside the flow's folder)::
+
+  FAIL  equiv        5 of 6 items passed, 86 s
+        fail clocks: 24 of 20593 registers' clocks and edges differ from the synthesised netlist: g_stream[2].u_ingress.g_slot[0].data[0], ...
+
+All 24 registers hang on one copy of the clock gate of stream 2's first ingress slot, ``u_slot_gate/u_cell_leaf7``, whose clock pin was on no net. It was already unconnected on the clock tree stage's database and on the databases of trials B, E and I, right after ``clock_tree_synthesis``, so the tree builder left that one sink out. The copy stands at the same location as another leaf driver. The clock tree stage now joins any leaf driver left without a clock to the tree net of the nearest connected leaf driver (here 0.0 um away), and it stops when any register, SRAM or leaf driver clock pin is on no net. That check failed on trial I's database, naming the copy, and passed once the copy was joined. The detailed route of the database above was stopped after its second pass, and the flow was run again from the clock tree stage.
