@@ -87,16 +87,16 @@ The first global route of this tree repaired setup with a margin of 30 ps and th
   final |       1 |   19653 |            0 |    +5.7% | -12.615 | -185.148 | u_crossbar/ack_token[19]$_DFF_P_/D
   [ERROR RSZ-0060] Max buffer count reached.
 
-With 10 ps after the tree and 10 ps at the global route, the hold buffers of the global route took setup from +30.6 to +1.3 ps (hold +7.8 ps). The hold repair now keeps the setup margin (``-setup_margin``), and the global route ended at::
+With 10 ps after the tree and 10 ps at the global route, the hold buffers of the global route took setup from +30.6 to +1.3 ps (hold +7.8 ps). The hold repair now keeps the setup margin (``-setup_margin``). That global route ended at setup +22.7 ps and hold +6.8 ps, and its detailed route was stopped for the fault below. The run of the flow with that fault mended ended at::
 
-  [INFO GRT-0018] Total wirelength: 1544673 um
-  [INFO RSZ-0032] Inserted 811 hold buffers.
-  setup worst_slack 22.7 ps tns 0.0 ps
-  hold worst_slack 6.8 ps tns 0.0 ps
+  [INFO GRT-0018] Total wirelength: 1548960 um
+  [INFO RSZ-0032] Inserted 820 hold buffers.
+  setup worst_slack 13.7 ps tns 0.0 ps
+  hold worst_slack 8.4 ps tns 0.0 ps
 
-There was no overflow on any layer (M6 at 29.4% and M7 at 7.8% of their capacity). The worst setup path is again an ingress read slot into the enable of a write buffer entry gate's copy (+22.7 ps), and the next one the atomic store's priority pointer into the operand SRAM (+23.8 ps). Both figures fall short of the +25 ps of setup and +10 ps of hold that we set for starting the detailed route. The detailed route was started on this database all the same, since a stronger hold repair at this stage did not finish in the time it was given, and the timing ECO on the extracted wires exists for the rest.
+There was no overflow on any layer (M6 at 29.4% and M7 at 7.7% of their capacity). The worst setup paths run from the atomic store's priority pointer into the operand SRAM (+13.7 to +23.1 ps, typical-only SRAM view). Both figures fall short of the +25 ps of setup and +10 ps of hold that we set for starting the detailed route. The detailed route was started on this database all the same, since a stronger hold repair at this stage did not finish in the time it was given, and the timing ECO on the extracted wires exists for the rest.
 
-The floorplan report on the globally routed database: 99,134 standard cells (15,685 um2, 50.3% of the core with the macros), SLVT 16.97% of instances.
+The floorplan report on the globally routed database: 99,189 standard cells (15,692 um2, 50.3% of the core with the macros), SLVT 16.96% of instances.
 
 A clock gate copy without a clock
 ---------------------------------
@@ -106,4 +106,9 @@ Before the detailed route of this database had finished, sign-off's equivalence 
   FAIL  equiv        5 of 6 items passed, 86 s
         fail clocks: 24 of 20593 registers' clocks and edges differ from the synthesised netlist: g_stream[2].u_ingress.g_slot[0].data[0], ...
 
-All 24 registers hang on one copy of the clock gate of stream 2's first ingress slot, ``u_slot_gate/u_cell_leaf7``, whose clock pin was on no net. It was already unconnected on the clock tree stage's database and on the databases of trials B, E and I, right after ``clock_tree_synthesis``, so the tree builder left that one sink out. The copy stands at the same location as another leaf driver. The clock tree stage now joins any leaf driver left without a clock to the tree net of the nearest connected leaf driver (here 0.0 um away), and it stops when any register, SRAM or leaf driver clock pin is on no net. That check failed on trial I's database, naming the copy, and passed once the copy was joined. The detailed route of the database above was stopped after its second pass, and the flow was run again from the clock tree stage.
+All 24 registers hang on one copy of the clock gate of stream 2's first ingress slot, ``u_slot_gate/u_cell_leaf7``, whose clock pin was on no net. It was already unconnected on the clock tree stage's database and on the databases of trials B, E and I, right after ``clock_tree_synthesis``, so the tree builder left that one sink out. The copy stands at the same location as another leaf driver. The clock tree stage now joins any leaf driver left without a clock to the tree net of the nearest connected leaf driver (here 0.0 um away), and it stops when any register, SRAM or leaf driver clock pin is on no net. That check failed on trial I's database, naming the copy, and passed once the copy was joined. The detailed route of the database above was stopped in its fourth pass, and the flow was run again from the clock tree stage; the figures of the global route above are from that run.
+
+Detailed route
+--------------
+
+``make route NUM_CORES=12`` (commit 87371eb) routed the globally routed database in 42 minutes with a peak of 22.1 GB. The router's counts after its ten passes were 58,208, 15,683, 13,532, 1,468, 231, 72, 20, 6, 6 and 0.
