@@ -3,7 +3,7 @@ Yacuiba-IOU integration notes
 
 Yacuiba-IOU (``yacuiba_iou``) is one flat block of 279.504 x 186.300 um with nine SRAM macros, and the accelerator places it twice, once per x16 host port. It takes ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz, and it has two modes, ``func`` and ``shift``. Pins, protocols and registers are specified in the Yacuiba-IOU interface, and these notes give what the chip needs to place, clock, reset, configure, test, power and route over the block.
 
-Unless a section names another source, the figures come from the routed level of the run "Clock gates higher in the tree" (runs, Clock gates higher in the tree). That level is the detailed route without the timing ECO, and its sign-off ended open, so the figures will be replaced by those of the final run.
+Unless a section names another source, the figures come from the routed level of the run "Clock gates higher in the tree" (runs, Clock gates higher in the tree). The clock latency table comes from the later run "Clock leaf drivers" (runs, Clock leaf drivers). That level is the detailed route without the timing ECO, and its sign-off ended open, so the figures will be replaced by those of the final run.
 
 Pin map
 -------
@@ -122,7 +122,7 @@ Clock latency
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the clock pin. The chip therefore clocks the flops on the other side of each port with an insertion delay equal to the block's mean arrival below, and the spread of each group is what remains for skew. The views' SDC states the same thing by tying the port delays to one register clock pin near the mean (``u_crossbar/g_port[4].data[11]`` for ``clk`` and ``u_ring_node/access_address[4]`` for ``ring_clk``). The Liberty models carry each tree as the minimum and maximum clock tree path of its clock pin.
 
-The table is the clock report (``make clock-report``) on the final database of the run "Clock gates higher in the tree", read with the views' SPEF and the late derate on clock cells and wires. It is the one place in these notes for insertion delay, and it will be refreshed from the final run.
+The table is the clock report (``make clock-report``) on the final database of the run "Clock leaf drivers", read with the views' SS SPEF and the late derate on clock cells and wires. It is the one place in these notes for insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -136,45 +136,45 @@ The table is the clock report (``make clock-report``) on the final database of t
    * - ``clk``, mean of every register and SRAM clock pin
      - \-
      - 20,516
-     - 350.7
-     - 238.5
+     - 308.5
+     - 229.7
    * - ``clk``, every register and SRAM clock pin
      - \-
      - 20,516
-     - 261.2 to 419.1
-     - 178.6 to 299.7
+     - 256.8 to 352.0
+     - 188.7 to 275.5
    * - ingress inputs
      - 836
      - 2,500
-     - 313.6 to 374.0
-     - 214.0 to 258.0
+     - 296.4 to 333.2
+     - 219.7 to 252.6
    * - ``ingressK_ready``
      - 4
      - 5
-     - 304.6 to 340.2
-     - 207.1 to 238.2
+     - 284.9 to 313.8
+     - 213.0 to 236.8
    * - slice requests and link up
      - 3,504
      - 3,490
-     - 301.6 to 379.0
-     - 205.3 to 260.3
+     - 282.9 to 334.4
+     - 212.8 to 254.0
    * - acknowledgments and credits
      - 160
      - 160
-     - 295.2 to 359.2
-     - 202.0 to 252.8
+     - 261.6 to 332.8
+     - 192.2 to 258.0
    * - ``ring_in_*``
      - 17
      - 80
-     - 62.2 to 63.8
-     - 38.8 to 40.4
+     - 68.1 to 70.3
+     - 44.1 to 46.6
    * - ``ring_out_*``
      - 17
      - 17
-     - 62.9 to 63.6
-     - 39.2 to 40.0
+     - 68.2 to 70.3
+     - 44.2 to 46.6
 
-The latest ``clk`` pin misses the insertion limit of the Yacuiba-IOU specification, Clocks, and every port group stays within its window around the mean.
+The latest ``clk`` pin misses the insertion limit of the Yacuiba-IOU specification, Clocks, by 2.0 ps, and every port group stays within its window around the mean (46.9 ps at most at SS).
 
 Resets and bring-up
 -------------------

@@ -523,7 +523,7 @@ Logic and clock at the workload's activity       40 to 60
 Total                                            58 to 78
 ===============================================  ==============
 
-Over about 0.048 mm2 this is 1.2 to 1.6 W/mm2. The SRAM figure is the specification's assumption on typical-only views, and the logic figure is a planning estimate. The M9 straps are the block's supply pins, and the 3% limit is measured from them. Sign-off computes power from the workload run's activity (69.6 mW at TT on the routed level of runs, Clock gates higher in the tree) and static IR drop at 0.7 V, where 3% is 21 mV; that run read 0.68% on VDD and 0.48% on VSS. Both are estimates, since the SRAM views are typical only, and the Yacuiba-IOU integration notes give the split.
+Over about 0.048 mm2 this is 1.2 to 1.6 W/mm2. The SRAM figure is the specification's assumption on typical-only views, and the logic figure is a planning estimate. The M9 straps are the block's supply pins, and the 3% limit is measured from them. Sign-off computes power from the workload run's activity (71.9 mW at TT on the routed level of runs, Clock leaf drivers) and static IR drop at 0.7 V, where 3% is 21 mV; that run read 0.89% on VDD and 1.28% on VSS. Both are estimates, since the SRAM views are typical only, and the Yacuiba-IOU integration notes give the split.
 
 Model checking
 --------------
@@ -558,9 +558,9 @@ Open points
 
 - The saturated read release rate is exactly the required 0.5 per stream, with no margin. The sign-off bench run of the routed level's full sign-off measured 0.500 for the slowest stream, and an earlier one 0.498. Over seeds 1 to 8 the slowest stream gave 0.500 on five seeds and 0.498 on three, where a single cycle lost to a port collision in the window shows.
 - The first placement missed setup by 43.8 ps at SS with ideal clocks, in a loop between the ingress pin slots and the token stage's ready. Timing repair after the clock tree closed it by sizing (+1.8 ps with placement parasitics), so the RTL was not changed.
-- Insertion delay is 555.6 ps at SS on the routed level of the current RTL with its extracted wires (499.2 ps on the first clock tree database with placement parasitics), against 350 ps. The gated subtrees below the clock gates and the delay buffers that balanced the rest against them set it (runs, Clock tree; Detailed route and sign-off of the changed RTL). With the gates moved two levels up the tree and no delay buffers, the routed level reads 419.1 ps at SS on its extracted wires (mean 350.7 ps), still over the limit (runs, Clock gates higher in the tree).
+- Insertion delay is 555.6 ps at SS on the routed level of the current RTL with its extracted wires (499.2 ps on the first clock tree database with placement parasitics), against 350 ps. The gated subtrees below the clock gates and the delay buffers that balanced the rest against them set it (runs, Clock tree; Detailed route and sign-off of the changed RTL). With the gates moved two levels up the tree and no delay buffers, the routed level reads 419.1 ps at SS on its extracted wires (mean 350.7 ps), still over the limit (runs, Clock gates higher in the tree). With one leaf driver per cluster of clock pins (see Clocks), the routed level reads 352.0 ps at SS on its extracted wires (mean 308.5 ps), 2.0 ps over the limit, against 308.6 ps at the clock tree stage (runs, Clock leaf drivers).
 - On the builder's balanced tree the clock gates were clocked about 200 ps before the registers that compute their enables, so their enable paths were the tightest setup paths. Repair on the global route's parasitics met setup with 0.7 ps to spare (runs, table row 7), and the release loop into the order queues' head clock gates was the worst path before it.
-- Hold was met at FF after the global route (+5.0 ps) once the scan chains were restitched along the clock tree, which cut the hold buffers from about 16,000 to 5,891 (runs, Scan restitch); the current flow, with its port balance and leaf split, puts in about 13,800. On the extracted routed layout of the current flow, whose clock tree needs 5,965 hold buffers, sign-off reads setup -21.7 ps at SS at 13 endpoints and hold -9.8 ps at FF at 11 scan shift endpoints (runs, Clock gates higher in the tree). The timing ECO repairs both on the extracted wires; on the earlier tree its route ended at 408 markers and a reroute of their nets left four, and no ECO level has been signed off yet (runs, Timing ECO on the routed level).
+- Hold was met at FF after the global route (+5.0 ps) once the scan chains were restitched along the clock tree, which cut the hold buffers from about 16,000 to 5,891 (runs, Scan restitch); the current flow, with its port balance and leaf split, puts in about 13,800. On the extracted routed layout of the current flow, whose clock tree needs 5,965 hold buffers, sign-off reads setup -21.7 ps at SS at 13 endpoints and hold -9.8 ps at FF at 11 scan shift endpoints (runs, Clock gates higher in the tree). The timing ECO repairs both on the extracted wires; on the earlier tree its route ended at 408 markers and a reroute of their nets left four, and no ECO level has been signed off yet (runs, Timing ECO on the routed level). With the leaf drivers and the global route's setup margin of 30 ps, sign-off reads setup -8.6 ps at 8 endpoints (into the operand SRAM, an estimate) and hold -5.6 ps at 75 endpoints, the worst on input ports (runs, Clock leaf drivers).
 - Gate-level simulation failed in four runs from some random and all-ones starts on the first routed level. The causes were a race in the testbench's traffic wait and the order queue's handling of a compare-and-swap beat held through a core reset, the one RTL change after freeze (runs, Fixes after the first sign-off). It now passes 24 of 24 on the synthesized and final netlists.
-- The clock gates' scan enable pins saw about 6 ns of slew on the first routed level, since the flow held their net constant; the clock tree stage now buffers it. The routed level of the current flow misses the slew limit at 140 pins at SS, worst on the crossbar's data logic (391.3 ps), and the clock pin slew limit at TT at 85 pins (209.1 ps).
+- The clock gates' scan enable pins saw about 6 ns of slew on the first routed level, since the flow held their net constant; the clock tree stage now buffers it. The routed level of the previous tree missed the slew limit at 140 pins at SS, worst on the crossbar's data logic (391.3 ps), and the clock pin slew limit at TT at 85 pins (209.1 ps). With the leaf drivers and slew repaired with a 20% margin, it misses at 8 pins (324.6 ps) and at one clock pin (60.1 ps) (runs, Clock leaf drivers).
 - Power passed sign-off's check on the routed layout with the specification's 2 mW per SRAM macro, so power and IR drop are estimates.

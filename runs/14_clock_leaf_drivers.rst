@@ -112,3 +112,46 @@ Detailed route
 --------------
 
 ``make route NUM_CORES=12`` (commit 87371eb) routed the globally routed database in 42 minutes with a peak of 22.1 GB. The router's counts after its ten passes were 58,208, 15,683, 13,532, 1,468, 231, 72, 20, 6, 6 and 0.
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=14 RECORD=1`` on that route (commit 87371eb; the views were built and committed first with ``make views-commit``)::
+
+  FAIL  rebuilt      1 of 2 items passed, 0 s
+        fail views/yacuiba_iou_*.lib: 3 files are committed and 5 built: yacuiba_iou_fast.lib, yacuiba_iou_slow.lib
+  OPEN  electrical   11 of 13 items passed, 969 s
+        fail slew/func/SS: 8 pins over; worst u_crossbar/_25843_/B2 0.3246 ns (at most 0.32), u_crossbar/place17266/A 0.3245 ns (at most 0.32)
+  OPEN  slack        39 of 42 items passed, 971 s
+        fail setup/func/SS: -0.008553 ns (at least 0), u_atomic_store/priority_pointer[1]$_SDFFE_PN0P_/QN to u_atomic_store/u_operand_ram/u_macro/wd_in[192]; 8 of 43481 endpoints miss, by 0.03689 ns in all
+        fail hold/func/FF: -0.00561 ns (at least 0), slice00_ack_stream[1] to u_crossbar/ack_stream[1]$_DFF_P_/D; 75 of 43476 endpoints miss, by 0.1089 ns in all
+  OPEN  clocks       14 of 16 items passed, 2372 s
+        fail slew/func/TT: 60.107 ps (at most 60), g_stream[3].u_write_buffer/g_entry[4].data[104]$_DFF_P_/CLK; 1 of 20593 pins over
+  OPEN  faults       0 of 3 items passed, 88 s
+  SIGNOFF FAIL yacuiba_iou (not signed off): 25 passed; failed: rebuilt; open: slack, clocks, electrical, faults
+
+The two timing models that the rebuilt check counted were left in the build folder by the views of an earlier naming, and a clean checkout has none. Once they were removed, ``signoff run --only rebuilt`` passed 4 of 4. Equivalence passed (6 of 6), and so did gate-level simulation (24 of 24). The project's own checks in the same run::
+
+  scan-shift: PASS, 16 chains, 20583 flops
+  reset-x: PASS, 37 control outputs known at every checked edge
+  FAIL  trunk shapes off M6 and M7 away from a pin: 3035           (M2 49, M3 263, M4 744, M5 1979; 280 trunks)
+  FAIL  SS: 20516 pins (9 SRAM), min 256.8 ps, mean 308.5 ps, max 352.0 ps, skew 95.2 ps
+        SRAM clock pins at SS: 274.4, 274.9, 288.5, 290.5, 299.0, 299.4, 302.0, 309.1, 326.2 ps
+  PASS  SLVT 16.96% of 99189 instances (limit 28%)
+
+================================  ==================  ==============  ==========
+Routed level, extracted           Gates up the tree   Leaf drivers    Limit
+================================  ==================  ==============  ==========
+Insertion delay at SS, latest     419.1 ps            352.0 ps        350 ps
+Skew over the clock pins at SS    158 ps              95.2 ps         \-
+Clock pin slew at TT              209.1 ps, 85        60.1 ps, 1      60 ps
+Slew at SS                        391.3 ps, 140       324.6 ps, 8     320 ps
+Setup at SS                       -21.7 ps, 13        -8.6 ps, 8      0
+Hold at FF                        -9.8 ps, 11         -5.6 ps, 75     0
+Trunk shapes below M6             15,383              3,035           0
+Static IR drop, VDD and VSS       0.68, 0.48%         0.89, 1.28%     3%
+================================  ==================  ==============  ==========
+
+Figures after a comma are the number of pins or endpoints.
+
+The latest pins moved from the gated subtrees to stream 1's order queue registers, 43.5 ps above the clock tree stage's estimate of 308.6 ps. The worst hold misses are input port paths (slice acknowledgments, ingress data and headers) into their registers; the other endpoints of the 75 were not read one by one. Not run on this level: the timing ECO, the flow's own timing report, and a route with the trunks held.
