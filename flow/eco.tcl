@@ -32,29 +32,30 @@ foreach inst [[block] getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# CLOCK LEAVES
+# Leaves over the clock pin slew limit are cut, and late leaf drivers sized up
+# (flow/eco_clock.tcl). This comes first, since it moves the clock arrivals that the repairs
+# below time against.
+source flow/eco_clock.tcl
+foreach line [eco_clock_run] { puts $report "clock leaves: $line" }
+puts $report [slack_line "after the clock leaves"]
+
 # The flow holds test_mode at 0, so no stage buffered its net to the clock gates' SE pins
 # (6.3 ns of slew at SS on the first sign-off). With the case analysis lifted in this session
-# only, the electrical repair sees that net as well.
+# only, the electrical repair sees that net as well. A margin of 5% takes up differences
+# between this session's extraction and sign-off's.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports test_mode]
 puts $report [slack_line "after the electrical repair"]
 
-# Wide clock leaves are cut, and early port register leaves get a delay buffer.
-# The cut nets keep their extracted parasitics while their new halves have none, so one round.
-# Both scripts name their buffers by round; the tag keeps these apart from the clock tree
-# stage's (the first routed ECO stopped on a name that the clock tree stage had taken).
-set leaf_split_tag eco
-set port_balance_tag eco
-source flow/clock_leaf_split.tcl
-set leaf_split_rounds 1
-lassign [leaf_split_run] split_buffers split_leaves split_lines
-puts $report "clock leaf split: $split_buffers buffers on $split_leaves leaves"
-foreach line $split_lines { puts $report "  $line" }
-source flow/port_balance.tcl
-puts $report $port_balance_summary
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+# The clock leaf split of earlier ECOs copied only buffer leaves, with their one input; the
+# step above copies any leaf driver with all its inputs and takes its place. The port register
+# balance of earlier ECOs is not run either: sign-off's port register spread passed on the
+# routed level of the leaf driver tree (46.9 ps from the mean at SS against 58.8 ps).
+# Setup and hold are repaired to 8 ps, since the new nets are timed on estimated wires.
+repair_timing -setup -setup_margin 8 -repair_tns 100
+repair_timing -hold -hold_margin 8
 puts $report [slack_line "repaired, extracted parasitics on the nets that kept their pins"]
 
 # LEGALIZATION OF NEW AND RESIZED CELLS ONLY

@@ -150,15 +150,14 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs
 # The timing ECO repairs on extracted parasitics and routes again only the nets it touched. The
 # extraction runs in a session of its own, since it reorders the wires that the ECO keeps. The
 # ECO's route can end with markers between a net it routed and a wire it kept; the reroute stage
-# routes the nets of those markers again. The final database does not take its output until
-# sign-off has read an ECO level.
+# routes the nets of those markers again. The final database is the reroute stage's.
 $(BUILD_DIR)/eco_extract.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/eco_extract.tcl $(COMMON))
 $(BUILD_DIR)/5_3_eco_routed.spef: $(BUILD_DIR)/eco_extract.inputs
 	$(call STAGE,$(FLOW_DIR)/eco_extract.tcl,5_3_eco_extract)
 
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_3_eco_routed.spef FORCE
-	$(call stamp_inputs,$< $(BUILD_DIR)/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_routing.tcl $(FLOW_DIR)/port_balance.tcl $(FLOW_DIR)/clock_leaf_split.tcl $(COMMON) $(FLOW_SDC))
+	$(call stamp_inputs,$< $(BUILD_DIR)/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/eco_routing.tcl $(COMMON) $(FLOW_SDC))
 $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/reports/5_3_eco_drc.rpt &: $(BUILD_DIR)/eco.inputs
 	$(call STAGE,$(FLOW_DIR)/eco.tcl,5_3_eco,$(ROUTE_THREADS))
 
@@ -167,7 +166,7 @@ $(BUILD_DIR)/eco_reroute.inputs: $(BUILD_DIR)/5_3_eco.odb FORCE
 $(BUILD_DIR)/5_4_eco_reroute.odb: $(BUILD_DIR)/eco_reroute.inputs
 	$(call STAGE,$(FLOW_DIR)/eco_reroute.tcl,5_4_eco_reroute,$(ROUTE_THREADS))
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_2_route.odb FORCE
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_4_eco_reroute.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/finish.tcl $(COMMON))
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/final.inputs
 	$(call STAGE,$(FLOW_DIR)/finish.tcl,6_final)
