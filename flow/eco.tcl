@@ -141,8 +141,8 @@ write_db $build_dir/5_3_eco_placed.odb
 # its guides back, and the route runs again, at most three times. An error that names no net
 # stops the stage.
 set route_rounds 0
-while {[catch {detailed_route -droute_end_iter 8 -or_seed 1 -verbose 1 \
-                 -output_drc $build_dir/reports/5_3_eco_drc.rpt} message]} {
+while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 \
+                      -output_drc $build_dir/reports/5_3_eco_drc.rpt]] ne ""} {
   incr route_rounds
   puts $report "detailed route stopped: $message"
   set nets [nets_in_message $message]

@@ -23,21 +23,10 @@ lassign [drc_report_nets $build_dir/reports/5_3_eco_drc.rpt] markers nets unname
 puts $report "ECO route: $markers markers, [llength $nets] nets named, $unnamed markers that name no net"
 puts "ECO route: $markers markers, [llength $nets] nets named, $unnamed markers that name no net"
 
-remove_fillers
-set saved_guides [dict create]
-set round 0
-set last_markers $markers
-while {$markers && $round < 3} {
-  incr round
-  if {$unnamed} { puts $report "round $round: $unnamed markers name no net and are left to the router" }
-  set chosen [dict create]
-  foreach net $nets { dict set chosen [$net getId] 1 }
-  # Guides off every routed net that is not chosen, kept aside for a later round.
-  foreach net [[block] getNets] {
-    if {[dict exists $chosen [$net getId]] || ![llength [$net getGuides]]} continue
-    dict set saved_guides [$net getId] [guide_list $net]
-    $net clearGuides
-  }
+# Each net given loses its wire and gets its guides back, from this database's saved guides or
+# from the main route's. Returns how many took the main route's.
+proc take_up_nets {nets} {
+  global saved_guides guide_block report
   set from_main 0
   foreach net $nets {
     set wire [$net getWire]
@@ -55,9 +44,39 @@ while {$markers && $round < 3} {
       incr from_main
     }
   }
+  return $from_main
+}
+
+remove_fillers
+set saved_guides [dict create]
+set round 0
+set last_markers $markers
+while {$markers && $round < 3} {
+  incr round
+  if {$unnamed} { puts $report "round $round: $unnamed markers name no net and are left to the router" }
+  set chosen [dict create]
+  foreach net $nets { dict set chosen [$net getId] 1 }
+  # Guides off every routed net that is not chosen, kept aside for a later round.
+  foreach net [[block] getNets] {
+    if {[dict exists $chosen [$net getId]] || ![llength [$net getGuides]]} continue
+    dict set saved_guides [$net getId] [guide_list $net]
+    $net clearGuides
+  }
+  set from_main [take_up_nets $nets]
   puts $report "round $round: [llength $nets] nets lose their wires ($from_main take the main route's guides)"
   set drc_file $build_dir/reports/5_4_eco_reroute_drc_$round.rpt
-  detailed_route -droute_end_iter 8 -or_seed 1 -verbose 1 -output_drc $drc_file
+  # A pin without an access point (DRT-1231) stops the router: the nets named in its output
+  # are taken up as well, and the round's route runs again, at most three times.
+  set tries 0
+  while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 -output_drc $drc_file]] ne ""} {
+    set stopped [nets_in_message $message]
+    if {[incr tries] > 3 || ![llength $stopped]} {
+      close $report
+      error "ECO reroute failed: $message"
+    }
+    puts $report "round $round: detailed route stopped: $message; [llength $stopped] nets named in it are taken up"
+    take_up_nets $stopped
+  }
   lassign [drc_report_nets $drc_file] markers nets unnamed
   puts $report "round $round: $markers markers left, [llength $nets] nets named, $unnamed markers that name no net"
   puts "round $round: $markers markers left"

@@ -23,6 +23,19 @@ proc guides_restore {net guides} {
   }
 }
 
+# A detailed route that returns "" when it ends, or its error followed by the pins that its
+# output names as having no access point (DRT-1231). The error itself reads only "DRT-1231",
+# and the log file is not yet written when it is caught, so the output is taken as a string.
+proc detailed_route_named {args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} { return "" }
+  set pins {}
+  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] { lappend pins $pin }
+  return [concat $message $pins]
+}
+
 # Nets named in a router error: every word of the message that is a pin, a port or a net.
 proc nets_in_message {message} {
   set nets [dict create]
