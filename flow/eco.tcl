@@ -138,7 +138,7 @@ write_db $build_dir/5_3_eco_placed.odb
 # (runs, Timing ECO on the routed level). It stops after eight passes, and the reroute stage
 # routes its markers' nets afresh. The router can stop on a pin without an access point
 # (DRT-1231) on a net that kept its wire next to a changed cell: that net loses its wire, gets
-# its guides back, and the route runs again, at most three times. An error that names no net
+# its guides back, and the route runs again, at most six times. An error that names no net
 # stops the stage.
 set route_rounds 0
 while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 \
@@ -146,7 +146,7 @@ while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose
   incr route_rounds
   puts $report "detailed route stopped: $message"
   set nets [nets_in_message $message]
-  if {$route_rounds > 3 || [llength $nets] == 0} {
+  if {$route_rounds > 6 || [llength $nets] == 0} {
     close $report
     error "ECO detailed route failed: $message"
   }

@@ -33,7 +33,7 @@ proc detailed_route_named {args} {
   if {!$failed} { return "" }
   set pins {}
   foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] { lappend pins $pin }
-  return [concat $message $pins]
+  return [join [list $message {*}$pins]]
 }
 
 # Nets named in a router error: every word of the message that is a pin, a port or a net.
