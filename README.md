@@ -55,10 +55,10 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, testbench, coverage, mutants, the reference model's tests, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make synth floorplan place cts route final` | the flow stages, each saving a database under build/flow |
+| `make synth floorplan place cts route eco final` | the flow stages, each saving a database under build/flow |
 | `make trunk-route` | the clock trunks routed alone on the globally routed database, a trial outside the route chain (its database is not read by the detailed route) |
 | `make estimate-gap GAP_GRT_DB=... GAP_ROUTE_DB=... GAP_SPEF=...` | slack, clock and data delay of the worst endpoints on the global route's estimate against the extracted wires, and each layer's extracted resistance and capacitance against the estimate; it judges nothing |
-| `make eco` | the timing ECO on the routed database's extracted wires and the reroute of its route's last markers (not yet taken by the final database) |
+| `make eco` | the timing ECO on the routed database's extracted wires (clock leaves cut or sized up, slew, setup and hold repair) and the reroute of its route's last markers; the final database is its output |
 | `make timing-report TIMING_DB=...` | the flow's own setup, hold and slew report of a routed database on its extracted wires; it judges nothing |
 | `make views` | the hand-off views of the final database: GDS and netlist in build/flow, and in build/flow/views the LEF abstract with the reserved M6 and M7 tracks open, SPEF at SS, TT and FF, the SDC of each mode and a Liberty timing model at SS, TT and FF, each written with its corner alone |
 | `make views-commit` | copies the abstract and the timing models into views/, where sign-off's rebuilt check compares them with those just built |
