@@ -132,9 +132,9 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_global.tcl,5_1_grt)
 
-# The clock trunks routed alone, as a trial outside the route chain: the trunk route still
-# leaves trunk shapes below M6 and stalls at 37 markers (runs, Clock trunks routed ahead of the
-# signal nets), so the detailed route does not read its database yet.
+# The clock trunks routed alone, in groups, as a trial outside the route chain: the second
+# group stalls at 483 markers (runs, Clock trunks routed ahead of the signal nets), so the
+# detailed route does not read its database yet.
 .PHONY: trunk-route
 trunk-route: $(BUILD_DIR)/5_2_trunk.odb
 $(BUILD_DIR)/trunk.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE

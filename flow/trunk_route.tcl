@@ -37,8 +37,10 @@ puts "guides set aside on [dict size $saved_guides] nets"
 # trunks' pins, and touching windows formed corridors on M2 to M5 (6,383 shapes off M6 and M7
 # after two passes; runs, Clock trunks routed ahead of the signal nets). The trunks are
 # therefore routed in groups: two trunks whose windows come within trunk_window_gap of each
-# other fall in different groups, so that within one route every open window belongs to one
-# trunk alone. Each group's route keeps the wires of the groups before it.
+# other fall in different groups, so that within one route no two open windows of different
+# trunks touch. Each group's route keeps the wires of the groups before it. The first group
+# routed clean; the second held at 483 markers, most of them trunk wires laid over the
+# blockages (runs, Clock trunks routed ahead of the signal nets).
 set trunk_window_gap 0.2                        ;# um between the windows of one group's trunks
 set reach [dbu $trunk_stub_reach]
 set die [[block] getDieArea]

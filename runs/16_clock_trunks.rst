@@ -63,3 +63,23 @@ What was not run
 - Memory: the trunk route alone peaked at 15.6 GB on 6 threads, and the level's route at 22.8 GB on 12.
 - The ECO stages: a marker that names a trunk makes the reroute stage destroy its wire and route it again from guides, which the routed database no longer holds for a trunk, so the stage stops there. The ECO itself keeps every wire that its repair does not touch.
 - Timing, clock and sign-off reports of a route with the held trunks.
+
+Second attempt: trunks routed in groups
+---------------------------------------
+
+The trunk route stage now routes the trunks in groups (commit 283e5e8, whose message names only its ECO change). Two trunks whose pin windows come within 0.2 um of each other fall in different groups (a greedy colouring, most conflicts first), so that in each route no two open windows of different trunks touch, and no corridor forms. Each group's route blocks M3 to M5 outside its own windows and fences them on M2, as before, and keeps the wires of the groups before it. It ran on a copy of the leaf driver tree's globally routed database (runs, Clock leaf drivers; 280 trunks), in its own build folder, on 4 threads, beside the timing ECO and the sign-off runs of that level, up to 16 passes a group.
+
+====================  ========  =============  ========  ==========  ============
+Group                 Trunks    Pin windows    Passes    Markers     Time (min)
+====================  ========  =============  ========  ==========  ============
+0                     127       1,086          6         0           12.9
+1                     38        335            17        483         36.2
+2                     72        638            stopped   3,309 (1)   \-
+3 to 6                50        \-             not run   \-          \-
+====================  ========  =============  ========  ==========  ============
+
+Groups 3 to 6 held 36, 5, 1 and 1 trunks. (1) After its fifth pass (4,884, 4,129, 3,965, 3,490, 3,309); the route was stopped there by hand, since it was not converging and the cores were needed for sign-off. Peak memory was 13.2 GB.
+
+The first group routed clean, so windows of one trunk alone do keep a trunk on M6 and M7 away from its pins when nothing else is routed. The second group held at about 490 markers from its tenth pass on. Of its 483 markers, 309 are a trunk wire on a blockage of M3 to M5 (the router laid the wire outside its net's windows, where no legal path up to M6 was found), 159 name one trunk alone, and 15 name two nets. Every trunk of the second group has a window within 0.2 um of a window of the first group, whose wires were already fixed; whether those wires block the way up from the second group's windows was not traced marker by marker. The rule report was not run on this trial, since it wrote no database.
+
+This is the second of the trunk attempts, and the rule still does not hold. What would come next: a scripted via stack from each trunk pin to M6 with its M2 to M5 pads inside the window, placed and fixed for every trunk before any route, so that later groups do not depend on the room that earlier ones leave.

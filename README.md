@@ -56,7 +56,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 |---|---|
 | `make ci` | the test command: lock, testbench, coverage, mutants, the reference model's tests, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make synth floorplan place cts route eco final` | the flow stages, each saving a database under build/flow |
-| `make trunk-route` | the clock trunks routed alone on the globally routed database, a trial outside the route chain (its database is not read by the detailed route) |
+| `make trunk-route` | the clock trunks routed alone, in groups whose pin windows do not touch, on the globally routed database; a trial outside the route chain (its database is not read by the detailed route) |
 | `make estimate-gap GAP_GRT_DB=... GAP_ROUTE_DB=... GAP_SPEF=...` | slack, clock and data delay of the worst endpoints on the global route's estimate against the extracted wires, and each layer's extracted resistance and capacitance against the estimate; it judges nothing |
 | `make eco` | the timing ECO on the routed database's extracted wires (clock leaves cut or sized up, slew, setup and hold repair) and the reroute of its route's last markers; the final database is its output |
 | `make timing-report TIMING_DB=...` | the flow's own setup, hold and slew report of a routed database on its extracted wires; it judges nothing |
