@@ -3,7 +3,7 @@ Yacuiba-IOU integration notes
 
 Yacuiba-IOU (``yacuiba_iou``) is one flat block of 279.504 x 186.300 um with nine SRAM macros, and the accelerator places it twice, once per x16 host port. It takes ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz, and it has two modes, ``func`` and ``shift``. Pins, protocols and registers are specified in the Yacuiba-IOU interface, and these notes give what the chip needs to place, clock, reset, configure, test, power and route over the block.
 
-Unless a section names another source, the figures come from the routed level of the run "Clock gates higher in the tree" (runs, Clock gates higher in the tree). The clock latency table comes from the later run "Clock leaf drivers" (runs, Clock leaf drivers). That level is the detailed route without the timing ECO, and its sign-off ended open, so the figures will be replaced by those of the final run.
+Unless a section names another source, the figures come from the routed level of the run "Clock gates higher in the tree" (runs, Clock gates higher in the tree). The clock latency table comes from the later run "Timing ECO on the leaf driver tree's routed level" (runs, Timing ECO on the leaf driver tree's routed level), whose final database is the one handed off; its sign-off is still open on the clock trunk layer rule, so the figures will be replaced by those of the run that closes it if its tree differs.
 
 Pin map
 -------
@@ -122,7 +122,7 @@ Clock latency
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the clock pin. The chip therefore clocks the flops on the other side of each port with an insertion delay equal to the block's mean arrival below, and the spread of each group is what remains for skew. The views' SDC states the same thing by tying the port delays to one register clock pin near the mean (``u_crossbar/g_port[4].data[11]`` for ``clk`` and ``u_ring_node/access_address[4]`` for ``ring_clk``). The Liberty models carry each tree as the minimum and maximum clock tree path of its clock pin.
 
-The table is the clock report (``make clock-report``) on the final database of the run "Clock leaf drivers", read with the views' SS SPEF and the late derate on clock cells and wires. It is the one place in these notes for insertion delay.
+The table is the clock report (``make clock-report``) on the final database of the run "Timing ECO on the leaf driver tree's routed level", read with the views' SS SPEF and the late derate on clock cells and wires. It is the one place in these notes for insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -136,33 +136,33 @@ The table is the clock report (``make clock-report``) on the final database of t
    * - ``clk``, mean of every register and SRAM clock pin
      - \-
      - 20,516
-     - 308.5
-     - 229.7
+     - 309.5
+     - 230.7
    * - ``clk``, every register and SRAM clock pin
      - \-
      - 20,516
-     - 256.8 to 352.0
-     - 188.7 to 275.5
+     - 257.8 to 348.3
+     - 189.6 to 273.7
    * - ingress inputs
      - 836
      - 2,500
-     - 296.4 to 333.2
-     - 219.7 to 252.6
+     - 297.5 to 334.1
+     - 220.7 to 253.5
    * - ``ingressK_ready``
      - 4
      - 5
-     - 284.9 to 313.8
-     - 213.0 to 236.8
+     - 285.8 to 314.7
+     - 213.9 to 237.7
    * - slice requests and link up
      - 3,504
      - 3,490
-     - 282.9 to 334.4
-     - 212.8 to 254.0
+     - 283.7 to 335.4
+     - 213.5 to 254.9
    * - acknowledgments and credits
      - 160
      - 160
-     - 261.6 to 332.8
-     - 192.2 to 258.0
+     - 262.6 to 333.7
+     - 193.2 to 258.8
    * - ``ring_in_*``
      - 17
      - 80

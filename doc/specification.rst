@@ -309,6 +309,7 @@ ICGx5 copy and its cluster of 21 pins       40.9         308.1
 An H-tree stage drives six to eight loads over 55 to 80 um of M6 or M7 behind a BUFx24, which takes 54 to 63 ps at SS. The leaf cluster's size comes from the clock pin slew: with 24 pins within 25 um on an ICGx4 the slowest pin saw 62 ps at SS, so clusters of more than 12 pins take the larger driver. On the same database the clock pins' slew at TT is at most 38.4 ps.
 
 - Insertion delay is at most 350 ps at SS on the extracted wires, SRAM clock pins included, to balance with the transaction layer and the fabric stops. At the clock tree stage we aim at 320 ps, keeping 30 ps for extraction, at a register skew of at most 80 ps at SS and at a clock pin slew of at most 50 ps at TT, against sign-off's 60 ps.
+- The timing ECO reads the extracted wires at SS. It cuts a leaf whose slowest clock pin is over 66 ps at SS (about 56 ps at TT) in two, with a copy of its driver on the same inputs, and sizes up by one step a leaf driver with a pin later than 340 ps; a larger step loads the trunk net above the leaf drivers and makes the branch later. The stage count stays the same (runs, Timing ECO on the leaf driver tree's routed level).
 - A copy of a clock gate is clocked one leaf stage before its registers, and before the registers that compute its enable by up to that stage plus the skew, about 50 to 90 ps at SS. Its enable must also meet the gate's own setup time (45 ps for ICGx4 at SS), so an enable path has about 100 to 150 ps less than a path into a D pin. Timing repair sees these paths as usual.
 - In ``shift`` mode ``test_mode`` opens every copy, and the shift paths see the same tree as ``func``. A shift path between registers on different leaf drivers can see the skew between them, and hold repair covers it, since the flow's constraints leave ``scan_en`` free. No chain crosses a clock.
 - Port registers lie within 5% of the period (58.8 ps) of the mean clock arrival at every corner, since the ports are timed from that mean. The clock tree stage gives early leaves of port registers a delay buffer of their own, which adds a stage to those leaves only.
@@ -558,9 +559,9 @@ Open points
 
 - The saturated read release rate is exactly the required 0.5 per stream, with no margin. The sign-off bench run of the routed level's full sign-off measured 0.500 for the slowest stream, and an earlier one 0.498. Over seeds 1 to 8 the slowest stream gave 0.500 on five seeds and 0.498 on three, where a single cycle lost to a port collision in the window shows.
 - The first placement missed setup by 43.8 ps at SS with ideal clocks, in a loop between the ingress pin slots and the token stage's ready. Timing repair after the clock tree closed it by sizing (+1.8 ps with placement parasitics), so the RTL was not changed.
-- Insertion delay is 555.6 ps at SS on the routed level of the current RTL with its extracted wires (499.2 ps on the first clock tree database with placement parasitics), against 350 ps. The gated subtrees below the clock gates and the delay buffers that balanced the rest against them set it (runs, Clock tree; Detailed route and sign-off of the changed RTL). With the gates moved two levels up the tree and no delay buffers, the routed level reads 419.1 ps at SS on its extracted wires (mean 350.7 ps), still over the limit (runs, Clock gates higher in the tree). With one leaf driver per cluster of clock pins (see Clocks), the routed level reads 352.0 ps at SS on its extracted wires (mean 308.5 ps), 2.0 ps over the limit, against 308.6 ps at the clock tree stage (runs, Clock leaf drivers).
+- Insertion delay is 555.6 ps at SS on the routed level of the current RTL with its extracted wires (499.2 ps on the first clock tree database with placement parasitics), against 350 ps. The gated subtrees below the clock gates and the delay buffers that balanced the rest against them set it (runs, Clock tree; Detailed route and sign-off of the changed RTL). With the gates moved two levels up the tree and no delay buffers, the routed level reads 419.1 ps at SS on its extracted wires (mean 350.7 ps), still over the limit (runs, Clock gates higher in the tree). With one leaf driver per cluster of clock pins (see Clocks), the routed level reads 352.0 ps at SS on its extracted wires (mean 308.5 ps), 2.0 ps over the limit, against 308.6 ps at the clock tree stage (runs, Clock leaf drivers). Most of the rise is the trunk wires that the detailed route laid on M2 to M5. The timing ECO sizes up the leaf drivers under the latest branches by one step, and the final database reads 348.3 ps (mean 309.5 ps), within the limit (runs, Timing ECO on the leaf driver tree's routed level).
 - On the builder's balanced tree the clock gates were clocked about 200 ps before the registers that compute their enables, so their enable paths were the tightest setup paths. Repair on the global route's parasitics met setup with 0.7 ps to spare (runs, table row 7), and the release loop into the order queues' head clock gates was the worst path before it.
-- Hold was met at FF after the global route (+5.0 ps) once the scan chains were restitched along the clock tree, which cut the hold buffers from about 16,000 to 5,891 (runs, Scan restitch); the current flow, with its port balance and leaf split, puts in about 13,800. On the extracted routed layout of the current flow, whose clock tree needs 5,965 hold buffers, sign-off reads setup -21.7 ps at SS at 13 endpoints and hold -9.8 ps at FF at 11 scan shift endpoints (runs, Clock gates higher in the tree). The timing ECO repairs both on the extracted wires; on the earlier tree its route ended at 408 markers and a reroute of their nets left four, and no ECO level has been signed off yet (runs, Timing ECO on the routed level). With the leaf drivers and the global route's setup margin of 30 ps, sign-off reads setup -8.6 ps at 8 endpoints (into the operand SRAM, an estimate) and hold -5.6 ps at 75 endpoints, the worst on input ports (runs, Clock leaf drivers).
+- Hold was met at FF after the global route (+5.0 ps) once the scan chains were restitched along the clock tree, which cut the hold buffers from about 16,000 to 5,891 (runs, Scan restitch); the current flow, with its port balance and leaf split, puts in about 13,800. On the extracted routed layout of the current flow, whose clock tree needs 5,965 hold buffers, sign-off reads setup -21.7 ps at SS at 13 endpoints and hold -9.8 ps at FF at 11 scan shift endpoints (runs, Clock gates higher in the tree). The timing ECO repairs both on the extracted wires; on the earlier tree its route ended at 408 markers and a reroute of their nets left four, and no ECO level has been signed off yet (runs, Timing ECO on the routed level). With the leaf drivers and the global route's setup margin of 30 ps, sign-off reads setup -8.6 ps at 8 endpoints (into the operand SRAM, an estimate) and hold -5.6 ps at 75 endpoints, the worst on input ports (runs, Clock leaf drivers). The timing ECO on that level repairs to 8 ps on the extracted wires with 636 hold buffers, its reroute ends with no marker, and sign-off reads setup +11.4 ps and hold +6.7 ps on the final database (runs, Timing ECO on the leaf driver tree's routed level).
 - Gate-level simulation failed in four runs from some random and all-ones starts on the first routed level. The causes were a race in the testbench's traffic wait and the order queue's handling of a compare-and-swap beat held through a core reset, the one RTL change after freeze (runs, Fixes after the first sign-off). It now passes 24 of 24 on the synthesized and final netlists.
-- The clock gates' scan enable pins saw about 6 ns of slew on the first routed level, since the flow held their net constant; the clock tree stage now buffers it. The routed level of the previous tree missed the slew limit at 140 pins at SS, worst on the crossbar's data logic (391.3 ps), and the clock pin slew limit at TT at 85 pins (209.1 ps). With the leaf drivers and slew repaired with a 20% margin, it misses at 8 pins (324.6 ps) and at one clock pin (60.1 ps) (runs, Clock leaf drivers).
+- The clock gates' scan enable pins saw about 6 ns of slew on the first routed level, since the flow held their net constant; the clock tree stage now buffers it. The routed level of the previous tree missed the slew limit at 140 pins at SS, worst on the crossbar's data logic (391.3 ps), and the clock pin slew limit at TT at 85 pins (209.1 ps). With the leaf drivers and slew repaired with a 20% margin, it misses at 8 pins (324.6 ps) and at one clock pin (60.1 ps) (runs, Clock leaf drivers). The timing ECO repairs slew with a 5% margin on the extracted wires and cuts the slow clock leaf in two, with a copy of its clock gate; sign-off then finds no slew miss (worst 311.8 ps at SS) and a worst clock pin slew of 53.5 ps at TT (runs, Timing ECO on the leaf driver tree's routed level).
 - Power passed sign-off's check on the routed layout with the specification's 2 mW per SRAM macro, so power and IR drop are estimates.
