@@ -3,9 +3,9 @@ Yacuiba-IOU
 
 Yacuiba-IOU is the ingress ordering unit of one host port of an AI accelerator's host memory aperture. It takes four PCIe ingress streams, splits posted writes at the interleave granule, hashes them to 16 L2 slice ports, stamps each piece with a per-slice sequence token and switches it through a 4x16 crossbar. A read or atomic waits in its stream's ordering queue until every earlier write of its stream has been acknowledged. The block is flat, in ASAP7 at 850 MHz, with nine SRAM macros, and a configuration ring on its own 100 MHz clock.
 
-![Routed layout](runs/layout_leaf_drivers.png)
+![Routed layout](runs/layout_timing_eco.png)
 
-The design is **not signed off**. The flow runs from RTL to a routed GDS and the hand-off views. The table below gives the layout figures of the flow's own `make signoff` on the current RTL and flow (commit 87371eb, runs: Clock leaf drivers), whose final database is the detailed route without the timing ECO. It ended SIGNOFF FAIL: 25 checks passed; slack, clocks, electrical and faults are open, each on the pending list, and the rebuilt check failed on two timing models of an earlier naming left in the build folder, which a clean checkout does not have (after they were removed, `signoff run --only rebuilt` passed, 4 of 4).
+The design is **not signed off**. The flow runs from RTL to a routed GDS and the hand-off views. The table below gives the layout figures of the flow's own `make signoff` on the current RTL and flow (commit 58600c1, runs: Timing ECO on the leaf driver tree's routed level), whose final database is the timing ECO's. It ended SIGNOFF OPEN: 29 checks passed, and faults is open on the pending list, since the project's rule report still fails on clock trunk wires below M6 and sign-off plants the rule faults only where that report passes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -14,19 +14,19 @@ The design is **not signed off**. The flow runs from RTL to a routed GDS and the
 | Acknowledgment to released request | at most 7 cycles | 7 | testbench latency run, sign-off bench stage |
 | Planned size | 85,880 cells at TOKEN_WIDTH 6, macros included | 85,815 standard cells and 9 macros, current RTL | runs: First synthesis and the token width; sign-off size check, current flow |
 | TOKEN_WIDTH | 6 to 8 | 6 | runs: First synthesis and the token width |
-| Core clock at SS, 0.63 V, 100 C with OCV | 1.176 ns | WNS -8.6 ps, 8 endpoints, worst from the atomic store's priority pointer into the operand SRAM, extracted (open; SRAM paths are estimates) | sign-off slack check, current flow |
-| Hold at FF | met | WNS -5.6 ps, 75 endpoints, worst on input ports (slice acknowledgments, ingress data) into their registers, extracted (open) | sign-off slack check, current flow |
+| Core clock at SS, 0.63 V, 100 C with OCV | 1.176 ns | WNS +11.4 ps, worst from a stream 3 ingress slot into a write buffer clock gate copy's enable, extracted (SRAM paths are estimates) | sign-off slack check, current flow |
+| Hold at FF | met | WNS +6.7 ps, worst from ingress1_data[92] into its pin slot, extracted | sign-off slack check, current flow |
 | Outline and starting utilization | 1.5 to 1, 47% | 279.5 x 186.3 um die, 47.0% | runs: First placement |
-| Clock insertion delay at SS | at most 350 ps | 352.0 ps (mean 308.5 ps), extracted (open) | make clock-report on the routed final database |
-| Port registers from the mean clock arrival | within 5% of the period | 46.9 ps at SS, extracted; sign-off's port skew items pass | make clock-report on the routed final database; sign-off clocks check |
-| SLVT share | at most 28% | 16.96% of standard cells | make floorplan-report on the routed final database |
+| Clock insertion delay at SS | at most 350 ps | 348.3 ps (mean 309.5 ps), extracted | make clock-report on the routed final database |
+| Port registers from the mean clock arrival | within 5% of the period | 46.9 ps at SS, extracted; sign-off's port skew items pass (42.8 ps at SS) | make clock-report on the routed final database; sign-off clocks check |
+| SLVT share | at most 28% | 16.86% of standard cells | make floorplan-report on the routed final database |
 | Scan shift, 16 chains | every chain shifts | 20,583 flops pass | make scan-shift on the final netlist |
-| Clock trunks on M6 and M7 | every trunk | 3,035 shapes below M6 on 280 trunks (open) | make rule-report on the routed final database |
+| Clock trunks on M6 and M7 | every trunk | 3,098 shapes below M6 on 280 trunks (open) | make rule-report on the routed final database |
 | Global route overflow | none | 0 | runs table, row 19 |
-| Detailed route | no violation | 0 after 10 passes | runs: Clock leaf drivers |
+| Detailed route | no violation | 0 after 10 passes, and 0 after the ECO's reroute | runs: Clock leaf drivers; Timing ECO on the leaf driver tree's routed level |
 | DRC and LVS | clean | both pass (DRC on sampled windows) | sign-off drc and lvs checks, current flow |
-| Slew at SS | at most 320 ps | 324.6 ps at 8 pins of the crossbar (open) | sign-off electrical check, current flow |
-| Clock pin slew at TT | at most 60 ps | 60.1 ps at 1 of 20,593 pins (open) | sign-off clocks check, current flow |
+| Slew at SS | at most 320 ps | 311.8 ps at worst, no pin over | sign-off electrical check, current flow |
+| Clock pin slew at TT | at most 60 ps | 53.5 ps at worst, no pin over | sign-off clocks check, current flow |
 | Static IR drop | at most 3% per rail | 0.89% on VDD, 1.28% on VSS (estimate: SRAM power from the specification) | sign-off ir check, current flow |
 
 The planned size is the netlist of the first synthesis, which replaced an estimate of about 53,000 cells made before the RTL was written. No unit was cut. Per unit it holds 25,106 cells in the order queues (estimate 8,000), 22,425 in the crossbar (17,000), 17,292 in the write buffers (15,000), 6,924 in the atomic store (3,000), 6,812 in the ingress units (6,000), 6,248 in the token stages (2,000) and 899 in the ring node and configuration (2,000). The order queues evaluate about a dozen W-bit compares and adders per slice in every cycle for the release rule, where one compare was estimated. The token stages pass 416 beat bits straight through to the write buffer and the atomic store, and each gets a buffer because synthesis keeps the hierarchy. In the crossbar, synthesis of the current RTL adds about 7,000 buffers and inverters to the output multiplexers and registers. The ingress units hold three pin slots per stream in place of one skid register, and the atomic store two beat registers and a gather register per stream in place of one staging register. The write buffers came out about 15% above the estimate, and the ring node and configuration below it. The specification, Units, gives the table and the reasons.
@@ -74,14 +74,14 @@ Each flow stage reruns when the content of its inputs changes. build/ is kept ou
 
 ## Status
 
-Open items are listed in signoff/pending. The layout figures above come from the flow's `make signoff` on the current RTL and flow (commit 87371eb, runs: Clock leaf drivers). Every register and SRAM clock pin now hangs one stage below the trunk, on a copy of its clock gate or on a buffer, each driving a cluster of at most 24 pins, and the tree builder builds only the trunk down to those drivers. Against the previous tree on its extracted level, insertion delay at SS fell from 419.1 to 352.0 ps (limit 350), clock pin slew misses at TT from 85 pins at 209.1 ps to 1 pin at 60.1 ps, slew misses at SS from 140 pins at 391.3 ps to 8 at 324.6 ps, setup from -21.7 to -8.6 ps and hold from -9.8 ps at 11 endpoints to -5.6 ps at 75 input port endpoints, and trunk shapes below M6 from 15,383 to 3,035. The detailed route ended with no violation after 10 passes. The timing ECO has not run on this level, so the final database is the detailed route without it.
+Open items are listed in signoff/pending. The layout figures above come from the flow's `make signoff` on the current RTL and flow (commit 58600c1, runs: Timing ECO on the leaf driver tree's routed level). Every register and SRAM clock pin hangs one stage below the trunk, on a copy of its clock gate or on a buffer, each driving a cluster of at most 24 pins, and the tree builder builds only the trunk down to those drivers (runs, Clock leaf drivers). The timing ECO then works on the extracted wires: it cuts the one clock leaf over the slew limit in two with a copy of its clock gate, sizes up 22 leaf drivers under the latest branches by one step, repairs slew with a 5% margin and setup and hold to 8 ps (636 hold buffers), and its reroute ends with no marker. Against the routed level without it, setup went from -8.6 to +11.4 ps, hold from -5.6 to +6.7 ps, slew from 324.6 ps at 8 pins to 311.8 ps at worst, clock pin slew at TT from 60.1 to 53.5 ps and insertion delay at SS from 352.0 to 348.3 ps; trunk shapes below M6 went from 3,035 to 3,098, since the ECO routed some trunk nets again.
 
 - Closed: the RTL at full size, the testbench (twelve runs), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
-- Passed in that run: goals, lock, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), power, IR drop, parasitics, macros, corners, routing and the constraint checks (sdc, constrained, exceptions); antenna has no rules in the kit. Its figures are recorded in runs/signoff.csv. The project's own checks in the same run: scan shift (16 chains, 20,583 flops), four-state reset and the floorplan report pass; the rule report fails on clock trunk wires below M6 and the clock report on insertion delay (352.0 ps).
+- Passed in that run: goals, lock, rebuilt, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), slack, electrical, clocks, power, IR drop, parasitics, macros, corners, routing and the constraint checks (sdc, constrained, exceptions); antenna has no rules in the kit. Its figures are recorded in runs/signoff.csv. The project's own checks in the same run: scan shift (16 chains, 20,583 flops), four-state reset and the floorplan report pass; the clock report passes (348.3 ps); the rule report fails on clock trunk wires below M6.
 - Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic (sign-off's mutants check, first on the testbench of commit 71260d8 and again in that run). The last survivor, the ring node's response synchronizer with its first stage on the inverted clock, is now caught by the testbench's check of the ring response time that the interface states.
 - The testbench with the interface's notes on write lengths, `ERROR` events, the ring response time and credits passed sign-off's lock, design, bench, coverage and mutants stages (`--only`, 2 threads): 12 of 12 runs, 98.6% of lines and 97.7% of branches, and 30 of 30 and 20 of 20 mutants caught. Outside sign-off, the errors, ring, credits, mixed, core_reset and ring_reset runs passed from seeds 1 to 10, and credits from seeds 1 to 20. Gate-level simulation has not run on this testbench.
 - Known testbench weaknesses:
   - An event in the cycle in which its kind's clear takes effect is not placed by the testbench, because that cycle moves with the phase of the two clocks. The interface's rule for it (the event is latched) is read from the RTL and not checked.
   - The ring response time is checked in the ring run at 850 MHz and at three other clock ratios (`clk` at 4 and 12 ns with `ring_clk` at 10 ns, and `ring_clk` at 4 ns with `clk` at 1.176 ns), on every access and behind forwarded words in three traffic shapes. The clocks are ideal, so a synchronizer that resolves one edge late is not modelled. A request sooner than four `clk` periods after the previous response is left untimed, and none came so soon.
   - The credits run checks that each port runs dry with beats waiting within 800 cycles, a deadline and not a figure of the interface, which bounds nothing there. The slowest port took 192 cycles in the credits runs from seeds 1 to 20.
-- Open, each in signoff/pending: setup (-8.6 ps, 8 endpoints) and hold (-5.6 ps, 75 input port endpoints) on the extracted layout, slew at 8 pins (324.6 ps on the crossbar's data logic), clock pin slew at TT (60.1 ps at 1 pin against 60), insertion delay (352.0 ps against 350), and 3,035 clock trunk shapes below M6 laid by the detailed router. A trunk route ahead of the signal nets cut the shapes on its own but stalls at 37 markers and is not in the route chain (runs, Clock trunks routed ahead of the signal nets). Sign-off's fault check cannot plant the three rule faults while the rule report fails on the clean database, and each was seen to fail the report with its own line when planted by hand (runs, Hand-off views and timing models). The global route ended at setup +13.7 ps and hold +8.4 ps, short of the +25 and +10 ps set for starting the detailed route, since a hold margin of 20 ps there did not finish (runs, Clock leaf drivers; the gap between the estimate and the extracted wires is in runs, Global route estimate against extracted wires). Release 1.0 is not declared.
+- Open, each in signoff/pending: 3,098 clock trunk shapes below M6 laid by the detailed router (the project's rule report), and so sign-off's fault check, which cannot plant the three rule faults while the rule report fails on the clean database; each fault was seen to fail the report with its own line when planted by hand (runs, Hand-off views and timing models). Two trunk routes ahead of the signal nets were tried and neither meets the rule: with the windows of all trunks open at once it stalled at 37 markers, and in groups whose pin windows do not touch the first group of 127 trunks routed clean but the second held at 483 markers (runs, Clock trunks routed ahead of the signal nets). A third attempt, a scripted via stack at every trunk pin fixed before any route, has not been made. The global route ended at setup +13.7 ps and hold +8.4 ps, short of the +25 and +10 ps set for starting the detailed route; the timing ECO closed the rest on the extracted wires (runs, Clock leaf drivers; Timing ECO on the leaf driver tree's routed level). Release 1.0 is not declared.
