@@ -1,7 +1,10 @@
 source flow/common.tcl
+source scripts/report_common.tcl
 source flow/eco_routing.tcl
 read_db $build_dir/5_3_eco.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set trunk_ids [dict create]
+foreach net [lindex [clock_network] 0] { dict set trunk_ids [$net getId] 1 }
 
 # ROUTING AGAIN THE NETS OF THE ECO ROUTE'S LAST VIOLATIONS
 # The ECO's detailed route keeps the wires of every net it was not asked to route, and some of
@@ -24,11 +27,14 @@ puts $report "ECO route: $markers markers, [llength $nets] nets named, $unnamed 
 puts "ECO route: $markers markers, [llength $nets] nets named, $unnamed markers that name no net"
 
 # Each net given loses its wire and gets its guides back, from this database's saved guides or
-# from the main route's. Returns how many took the main route's.
+# from the main route's. Returns how many took the main route's. A clock trunk keeps its wire,
+# which is the trunk route's: a marker between a trunk and a signal net is taken up through
+# the signal net.
 proc take_up_nets {nets} {
-  global saved_guides guide_block report
+  global saved_guides guide_block report trunk_ids
   set from_main 0
   foreach net $nets {
+    if {[dict exists $trunk_ids [$net getId]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     if {[llength [$net getGuides]]} continue
@@ -54,6 +60,13 @@ set last_markers $markers
 while {$markers && $round < 3} {
   incr round
   if {$unnamed} { puts $report "round $round: $unnamed markers name no net and are left to the router" }
+  set trunks_named [llength [lmap net $nets { expr {[dict exists $trunk_ids [$net getId]] ? $net : [continue]} }]]
+  set nets [lmap net $nets { expr {[dict exists $trunk_ids [$net getId]] ? [continue] : $net} }]
+  if {$trunks_named} { puts $report "round $round: $trunks_named clock trunks named keep their wires" }
+  if {![llength $nets]} {
+    puts $report "round $round: no signal net named, no further round"
+    break
+  }
   set chosen [dict create]
   foreach net $nets { dict set chosen [$net getId] 1 }
   # Guides off every routed net that is not chosen, kept aside for a later round.

@@ -1,6 +1,6 @@
 source flow/common.tcl
-read_db $build_dir/5_1_grt.odb
-if {![grt::have_routes]} { error "5_1_grt.odb holds no global route" }
+read_db $build_dir/5_2_trunk.odb
+if {![grt::have_routes]} { error "5_2_trunk.odb holds no global route" }
 
 # DETAILED ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]

@@ -133,6 +133,105 @@ proc via_metal {via x y} {
   return $boxes
 }
 
+# WIRE DECODING
+# Every metal box of a routed net: {layer x1 y1 x2 y2}, via metal included. Segments take the
+# width of the net's non-default rule where it has one. The decoder gives no patch rectangle
+# to Tcl, so a RECT is read from the wire's own stream: the opcode's data and the three operands
+# after it are offsets from the current point.
+set decoder [odb::dbWireDecoder]
+set rect_opcode 14
+set operand_opcode 11
+
+proc segment_box {layer width x1 y1 ext1 x2 y2 ext2} {
+  set half [expr {$width / 2}]
+  if {$x1 > $x2 || $y1 > $y2} {
+    lassign [list $x2 $y2 $ext2 $x1 $y1 $ext1] x1 y1 ext1 x2 y2 ext2
+  }
+  if {$y1 == $y2} {
+    return [list $layer [expr {$x1 - $ext1}] [expr {$y1 - $half}] [expr {$x2 + $ext2}] [expr {$y2 + $half}]]
+  }
+  return [list $layer [expr {$x1 - $half}] [expr {$y1 - $ext1}] [expr {$x2 + $half}] [expr {$y2 + $ext2}]]
+}
+
+proc wire_width {rule layer} {
+  global widths
+  if {![info exists widths($rule,$layer)]} {
+    set widths($rule,$layer) [$layer getWidth]
+    if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+      set widths($rule,$layer) [[$rule getLayerRule $layer] getWidth]
+    }
+  }
+  return $widths($rule,$layer)
+}
+
+proc wire_shapes {net} {
+  global decoder rect_opcode operand_opcode layer_names
+  if {![array exists layer_names]} {
+    foreach layer [[ord::get_db_tech] getLayers] { set layer_names($layer) [$layer getName] }
+  }
+  set wire [$net getWire]
+  set rule [$net getNonDefaultRule]
+  set shapes {}
+  set points {}
+  set layer ""
+  set point ""
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $opcode \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+        set layer [$decoder getLayer]
+        set name $layer_names($layer)
+        set point ""
+      } \
+      $odb::dbWireDecoder_JUNCTION {
+        set layer [$decoder getLayer]
+        set name $layer_names($layer)
+        set point [dict get $points [$decoder getJunctionValue]]
+      } \
+      $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+        set width [wire_width $rule $layer]
+        if {$opcode == $odb::dbWireDecoder_POINT} {
+          lassign [$decoder getPoint] x y
+          set ext [expr {$width / 2}]
+        } else {
+          lassign [$decoder getPoint_ext] x y ext
+        }
+        if {$point ne ""} {
+          lassign $point px py pext
+          lappend shapes [segment_box $name $width $px $py $pext $x $y $ext]
+        }
+        set point [list $x $y $ext]
+        dict set points [$decoder getJunctionId] $point
+      } \
+      $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $point x y
+        lappend shapes {*}[via_metal $via $x $y]
+        set bottom [$via getBottomLayer]
+        set layer [expr {$name eq $layer_names($bottom) ? [$via getTopLayer] : $bottom}]
+        set name $layer_names($layer)
+        set point [list $x $y [expr {[wire_width $rule $layer] / 2}]]
+        dict set points [$decoder getJunctionId] $point
+      } \
+      $odb::dbWireDecoder_RECT {
+        set index [$decoder getJunctionId]
+        if {[$wire getOpcode $index] % 32 != $rect_opcode} { error "[$net getName]: RECT opcode not found at $index" }
+        set offsets [list [$wire getData $index]]
+        for {set k 1} {$k <= 3} {incr k} {
+          if {$index + $k >= [$wire length] || [$wire getOpcode [expr {$index + $k}]] % 32 != $operand_opcode} {
+            error "[$net getName]: RECT operand missing at $index"
+          }
+          lappend offsets [$wire getData [expr {$index + $k}]]
+        }
+        lassign $point x y
+        lassign $offsets dx1 dy1 dx2 dy2
+        lappend shapes [list $name [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      }
+  }
+  return $shapes
+}
+
+
 # CLOCK NETWORK
 # Traced from the clock ports through buffers, inverters and clock gates. A net of the network
 # whose loads are all such cells is a trunk, and any other is a leaf. Returns the trunk nets and
