@@ -11,7 +11,7 @@ The detailed router takes a guide as a preference, not a bound. Given the trunks
 Trunk route stage
 ------------------
 
-A new stage, ``flow/trunk_route.tcl`` (``5_2_trunk.odb``), sits between the global and the detailed route:
+A new stage, ``flow/trunk_route.tcl`` (``5_2_trunk.odb``), sits between the global and the detailed route. This section describes it as it was for the first attempt; the stage now in the chain is described under the third attempt.
 
 - It traces the trunks from ``clk`` and ``ring_clk`` through buffers, inverters and clock gates, as the rule report does, and takes the clock ports from the report's own settings.
 - Every other net gives up its guides, so the detailed router takes up the trunks alone.
@@ -83,3 +83,61 @@ Groups 3 to 6 held 36, 5, 1 and 1 trunks. (1) After its fifth pass (4,884, 4,129
 The first group routed clean, so windows of one trunk alone do keep a trunk on M6 and M7 away from its pins when nothing else is routed. The second group held at about 490 markers from its tenth pass on. Of its 483 markers, 309 are a trunk wire on a blockage of M3 to M5 (the router laid the wire outside its net's windows, where no legal path up to M6 was found), 159 name one trunk alone, and 15 name two nets. Every trunk of the second group has a window within 0.2 um of a window of the first group, whose wires were already fixed; whether those wires block the way up from the second group's windows was not traced marker by marker. The rule report was not run on this trial, since it wrote no database.
 
 This is the second of the trunk attempts, and the rule still does not hold. What would come next: a scripted via stack from each trunk pin to M6 with its M2 to M5 pads inside the window, placed and fixed for every trunk before any route, so that later groups do not depend on the room that earlier ones leave.
+
+Third attempt: pads, stubs and tops
+-----------------------------------
+
+Why the second attempt could not converge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router reads the design (ports, pins and blockages) once in a session. Its log shows one ``Reading design`` line (DRT-0150) in a session with two routes; a port made between two routes of one session stopped the second with ``Terminal trunk_port_859 not found`` (DRT-0104); and the layer range of a session's first route held in its second (DRT-0155, "outside the allowed routing range [M2 (4), M6 (12)]"). Guides and wires are read again for each route. In the second attempt each group made its blockages between routes of one session, so every group after the first was routed under the first group's blockages, which cover the later groups' windows on M3 to M5. That fits the 309 of 483 markers of the second group that are a trunk wire on a blockage; it was not traced marker by marker.
+
+Stage
+~~~~~
+
+The trunk route is now a stage of the chain, between the global and the detailed route (``flow/trunk_route.tcl`` and ``flow/trunk_routing.tcl``, in two sessions, ``flow/trunk_stubs.tcl`` and ``flow/trunk_tops.tcl``; ``5_2_trunk.odb``), and the detailed route reads its database:
+
+- Pads. Each trunk pin gets a landing pad on M6 (0.144 by 0.032 um) inside its own window (its box grown by the stub reach, 1 um), at a point of the trunk lattice: an M6 track midway between two reserved M6 tracks, under an M7 track midway between two reserved M7 tracks, 0.256 um apart both ways. No two pads share a point, no pad touches a supply shape on M5 to M7 or an SRAM, and the points above and below a pad are kept from the pads of other trunks, since the top leaves its port along the port's M7 track.
+- Stubs (first session). Each pin moves to a net of its own, whose other pin is its pad, made a port. The stubs are routed together with M3 to M5 blocked outside the windows and each window fenced on M2, and the database is written.
+- Tops (second session). Each trunk's pads are joined by a net of its own, with the trunk's non-default rule, whose pins are ports on M7 over the pads (a port on M6 would overlap the stub's pad, a net of its own). Its guides are the trunk's global route guides, whatever their layer, laid on M6 and M7, and each pad's window on M6 and M7. M3 to M5 are blocked over the die but for a hole 0.08 um around each stub's own shapes on each layer, and the blockages count as minimum-width wires for the spacing rules.
+- Merge. The pins go back to their trunk, whose wire takes its stubs' wires, the metal of its pads, a via from each pad to the M7 port with the port's metal, and its top's wire. Stub nets, top nets and ports are removed, and every other net gets its guides back.
+
+The timing ECO sizes up and copies leaf drivers, whose inputs are trunk pins, and takes the wire off every net on a changed cell. The ECO is therefore split into three stages: the repair and placement (``flow/eco.tcl``, ``5_3_eco_placed.odb``), the same trunk route for the trunks without a wire (``flow/eco_trunk.tcl``, ``5_3_eco_trunk.odb``), which first takes up every signal net with a wire in one of their windows and gives it the main route's guides, and the ECO's detailed route (``flow/eco_route.tcl``, ``5_3_eco.odb``). A trunk routed again by the ECO keeps its old wire's M6 and M7 shapes as guides beside the incremental global route's. The reroute stage never takes up a trunk: a marker between a trunk and a signal net is taken up through the signal net.
+
+Trials
+~~~~~~
+
+All on the leaf driver tree's globally routed database (runs, Clock leaf drivers), in a build folder of their own, on 12 threads. Each line changed one thing found in the line before.
+
+==================================================================  ==========================================================
+Trial                                                               Result
+==================================================================  ==========================================================
+One session, M7 taken out of the stub route's layer range           stubs: 0 markers; tops stopped: layer range kept (DRT-0155)
+M7 blocked for the stubs; tops guided on the trunk's M6, M7 guides  tops stopped: guide not connected (DRT-0218), since the global route took some trunk runs to M4 and M5
+All the trunk's guides laid on M6 and M7                            tops stopped: 10 stubs broken once their M6 port moved to the top (DRT-0206)
+Top ports on M7, made between the routes                            tops stopped: port not found (DRT-0104)
+Ports made before the stub route; tops under the stubs' blockages   passes 314, 57, 55, 43, 41, 41 markers; stopped
+Pads kept off the points above and below other trunks' pads         0 markers, but 98 trunk shapes off M6 and M7 (M3 3, M4 25, M5 70): the tops ran through the open windows
+Tops in a session of their own, M3 to M5 blocked over the die       7,613 markers: the router counts the stubs' shapes under the blockage as shorts
+Holes around the stubs' shapes                                      20,823 markers in the first pass: the blockages taken as wide shapes
+Holes, blockages as minimum-width wires (the stage as committed)    0 markers
+==================================================================  ==========================================================
+
+The stage as committed: the stub route took 4.0 minutes (13.4 GB) and ended at 0 markers after its second pass; the top route took 10.5 minutes (13.6 GB), with 260, 31, 10, 9, 9 and 0 markers over its passes. 2,451 pads were placed for the 280 trunks, and 219,038 lattice points were held by supply shapes and SRAMs.
+
+The rule report on that database (its trunk section):
+
+::
+
+  info  280 trunks and 1662 leaf nets traced from clk, ring_clk
+  info  trunk shapes off M6 and M7 by layer: none
+  PASS  trunk shapes off M6 and M7 away from a pin: 0
+  PASS  trunks without 2x spacing on M6 and M7: 0 of 280
+
+Padding, signal layers and supply layers passed as well. The reserved-track check failed only because the signal nets have no wire yet (100,554 nets, 0 shapes on a reserved track).
+
+What this does not show yet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The detailed route of the signal nets around the held trunks, the ECO's trunk stage and routes, and the sign-off of that level: the chain was started from this stage in the flow's own build folder (``make eco``), and its results are not part of this record.
+- That the merged trunk wires are connected is shown here only by the router's own connectivity check in the top route, before the merge; the merge itself (wire append, pad and port metal, one via a pad) is checked by the detailed route's connectivity check and by sign-off's LVS once the level is routed.
