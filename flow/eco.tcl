@@ -30,6 +30,24 @@ foreach inst [[block] getInsts] {
 }
 
 # REPAIR
+# The trunks hold wires and no guides since the trunk route, and the global router loads no
+# route unless every net has guides (grt::have_routes read false on the trunk route's
+# database), so the trunks take back the global route's guides for this session. The nets
+# that keep their wires lose their guides again below.
+source flow/eco_routing.tcl
+set grt_db [odb::dbDatabase_create]
+odb::read_db $grt_db $build_dir/5_1_grt.odb
+set grt_block [[$grt_db getChip] getBlock]
+set trunks_guided 0
+foreach net [lindex [clock_network] 0] {
+  if {[llength [$net getGuides]]} continue
+  set grt_net [$grt_block findNet [$net getName]]
+  if {$grt_net eq "NULL" || ![llength [$grt_net getGuides]]} { error "trunk [$net getName] has no guide in 5_1_grt.odb" }
+  guides_restore $net [guide_list $grt_net]
+  incr trunks_guided
+}
+puts $report "trunks given the global route's guides for the incremental global route: $trunks_guided"
+if {![grt::have_routes]} { error "the global router loads no route from 5_2_route.odb" }
 remove_fillers
 global_route -start_incremental
 

@@ -159,7 +159,7 @@ $(BUILD_DIR)/5_3_eco_routed.spef: $(BUILD_DIR)/eco_extract.inputs
 	$(call STAGE,$(FLOW_DIR)/eco_extract.tcl,5_3_eco_extract)
 
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_3_eco_routed.spef FORCE
-	$(call stamp_inputs,$< $(BUILD_DIR)/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl $(FLOW_ROOT)/scripts/report_common.tcl $(COMMON) $(FLOW_SDC))
+	$(call stamp_inputs,$< $(BUILD_DIR)/5_3_eco_routed.spef $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/eco_routing.tcl $(FLOW_ROOT)/scripts/report_common.tcl $(COMMON) $(FLOW_SDC))
 $(BUILD_DIR)/5_3_eco_placed.odb: $(BUILD_DIR)/eco.inputs
 	$(call STAGE,$(FLOW_DIR)/eco.tcl,5_3_eco,$(ROUTE_THREADS))
 

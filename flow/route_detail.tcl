@@ -1,6 +1,11 @@
 source flow/common.tcl
 read_db $build_dir/5_2_trunk.odb
-if {![grt::have_routes]} { error "5_2_trunk.odb holds no global route" }
+# The global route's check (grt::have_routes) reads false once the trunks hold wires and no
+# guides, so the guides are counted here.
+set guided 0
+foreach net [[ord::get_db_block] getNets] { if {[llength [$net getGuides]]} { incr guided } }
+if {!$guided} { error "5_2_trunk.odb holds no global route guide" }
+puts "$guided nets with global route guides"
 
 # DETAILED ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
