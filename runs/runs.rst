@@ -29,7 +29,7 @@ Every run that decided something, newest last. Timing is at SS with 5% OCV and 3
 21 Timing ECO, leaf drivers (16)    ECO route       +10.4     0.0       +8.0    \-        2,016   \-
 22 Timing ECO, leaf drivers         sign-off        +11.4     0.0       +6.7    0         0       15,740 um2
 23 Clock trunks in groups (17)      trunk route     \-        \-        \-      \-        483     \-
-24 Clock trunks, pads, stubs (18)  trunk route     \-        \-        \-      \-        0       \-
+24 Clock trunks, stubs (18)         trunk route     \-        \-        \-      \-        0       \-
 == ===============================  ==============  ========  ========  ======  ========  ======  ==================
 
 Hold in run 2 is with ideal clocks, and from run 3 on it is at FF with propagated clocks. DRC in run 5 is the detailed router's count after its first pass. (1) From one global route run by hand on the placed database, outside the flow. (2) Run 3 is the second of the four clock tree trials, after timing repair with placement parasitics; the other three trials are in its record. (3) Standard cells after the clock tree and timing repair (110,926 cells, 16,000 of them hold buffers), taps and fill aside, from the floorplan report on the repaired database. (4) 101,103 cells, 5,891 of them hold buffers from the clock tree stage, from the floorplan report on the globally routed database. (5) The detailed router's own count; sign-off's DRC passed on its 107 sampled windows.
