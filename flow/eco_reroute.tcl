@@ -81,6 +81,7 @@ while {$markers && $round < 3} {
   # A pin without an access point (DRT-1231) stops the router: the nets named in its output
   # are taken up as well, and the round's route runs again, at most three times.
   set tries 0
+  hold_trunks 1
   while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 -output_drc $drc_file]] ne ""} {
     set stopped [nets_in_message $message]
     if {[incr tries] > 3 || ![llength $stopped]} {
@@ -90,6 +91,7 @@ while {$markers && $round < 3} {
     puts $report "round $round: detailed route stopped: $message; [llength $stopped] nets named in it are taken up"
     take_up_nets $stopped
   }
+  hold_trunks 0
   lassign [drc_report_nets $drc_file] markers nets unnamed
   puts $report "round $round: $markers markers left, [llength $nets] nets named, $unnamed markers that name no net"
   puts "round $round: $markers markers left"

@@ -42,6 +42,7 @@ proc reroute_nets {nets} {
 # (DRT-1231) on a net that kept its wire next to a changed cell: that net loses its wire, gets
 # its guides back, and the route runs again, at most six times. An error that names no net
 # stops the stage.
+hold_trunks 1
 set route_rounds 0
 while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 \
                       -output_drc $build_dir/reports/5_3_eco_drc.rpt]] ne ""} {
@@ -49,12 +50,14 @@ while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose
   puts $report "detailed route stopped: $message"
   set nets [nets_in_message $message]
   if {$route_rounds > 6 || [llength $nets] == 0} {
+    hold_trunks 0
     close $report
     error "ECO detailed route failed: $message"
   }
   reroute_nets $nets
   puts $report "  [llength $nets] nets named in it lose their wires: [lmap net $nets { $net getName }]"
 }
+hold_trunks 0
 lassign [drc_report_nets $build_dir/reports/5_3_eco_drc.rpt] markers
 puts $report "ECO route: $markers markers"
 filler_placement [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]

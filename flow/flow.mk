@@ -145,7 +145,7 @@ $(BUILD_DIR)/5_2_trunk.odb: $(BUILD_DIR)/trunk.inputs
 	export TRUNK_PART=tops; $(call STAGE,$(FLOW_DIR)/trunk_route.tcl,5_2_trunk_tops,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_2_trunk.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_DIR)/route_detail.tcl $(COMMON))
+	$(call stamp_inputs,$< $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/eco_routing.tcl $(FLOW_ROOT)/scripts/report_common.tcl $(COMMON))
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_detail.tcl,5_2_route,$(ROUTE_THREADS))
 

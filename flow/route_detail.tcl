@@ -1,4 +1,6 @@
 source flow/common.tcl
+source scripts/report_common.tcl
+source flow/eco_routing.tcl
 read_db $build_dir/5_2_trunk.odb
 # The global route's check (grt::have_routes) reads false once the trunks hold wires and no
 # guides, so the guides are counted here.
@@ -9,8 +11,10 @@ puts "$guided nets with global route guides"
 
 # DETAILED ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+hold_trunks 1
 detailed_route -droute_end_iter 24 -or_seed 1 -verbose 1 \
   -output_drc $build_dir/reports/5_2_route_drc.rpt
+hold_trunks 0
 
 # FILL
 # The routed database is kept before fill, so that a failed fill costs no second route. Fill

@@ -136,8 +136,14 @@ The rule report on that database (its trunk section):
 
 Padding, signal layers and supply layers passed as well. The reserved-track check failed only because the signal nets have no wire yet (100,554 nets, 0 shapes on a reserved track).
 
+First route around the held trunks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own build folder then ran the chain from this stage (``make eco``, 12 threads, commit 9c5ef80). The trunk stage repeated the trial's figures (2,451 pads, 0 markers in both routes). The detailed route of the signal nets went from 59,134 markers after its first pass to 12,107, 184, 58 and 27, and held at 26 from its twelfth pass to its twenty-fourth. Its post-processing then stopped on the router's connectivity check (DRT-0206), on three trunks (``clknet_leaf_199_clk``, ``clknet_leaf_78_clk``, ``clknet_leaf_46_clk``), each with one pin not reached; the route took 66 minutes and wrote no database. On the trunk stage's database the three trunks hold wires and no guides, but the router's message gives each over 100 guides, and its list of unconnected objects holds a stub and some of the top's M6 and M7 pieces: the router takes up the wire of a net without a guide where it meets a violation, so the held trunks are not fixed, as was assumed. The route stages (main route, ECO route and ECO reroute) now make the trunks special nets for each detailed route, whose wires the router reads as fixed shapes and does not change, and plain nets again after it. That run was started again from the trunk stage; its results are not part of this record.
+
 What this does not show yet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The detailed route of the signal nets around the held trunks, the ECO's trunk stage and routes, and the sign-off of that level: the chain was started from this stage in the flow's own build folder (``make eco``), and its results are not part of this record.
-- That the merged trunk wires are connected is shown here only by the router's own connectivity check in the top route, before the merge; the merge itself (wire append, pad and port metal, one via a pad) is checked by the detailed route's connectivity check and by sign-off's LVS once the level is routed.
+- A detailed route of the signal nets around the held trunks that ends, the ECO's trunk stage and routes, and the sign-off of that level.
+- That the merged trunk wires are connected is shown only by the router's connectivity check in the top route, before the merge; the three trunks above broke in the main route, not in the merge, as far as the router's list shows. The merge itself (wire append, pad and port metal, one via a pad) is checked by the detailed route's connectivity check and by sign-off's LVS once a level is routed.
+- Whether the 26 markers that held in the main route lie against trunk wires was not read; with the trunks fixed, the router can only resolve them through the signal nets.
