@@ -24,13 +24,18 @@ set windows [lmap term $terms { pin_window [lindex $term 3] }]
 
 # Windows by 10 um bins, for the searches below.
 set bin [dbu 10.0]
-set window_bins [dict create]
-foreach window $windows {
-  lassign $window x1 y1 x2 y2
-  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} { dict lappend window_bins $bx,$by $window }
+proc bin_windows {windows} {
+  global bin
+  set binned [dict create]
+  foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} { dict lappend binned $bx,$by $window }
+    }
   }
+  return $binned
 }
+set window_bins [bin_windows $windows]
 proc touches_window {x1 y1 x2 y2} {
   global window_bins bin
   for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
@@ -239,13 +244,7 @@ proc window_blockages {windows} {
   }
   # M2 fences, cut where they cross any window.
   set fence [dbu 0.1]
-  set bins [dict create]
-  foreach window $windows {
-    lassign $window x1 y1 x2 y2
-    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} { dict lappend bins $bx,$by $window }
-    }
-  }
+  set bins [bin_windows $windows]
   set m2 [[ord::get_db_tech] findLayer M2]
   foreach window $windows {
     lassign $window x1 y1 x2 y2
