@@ -139,11 +139,11 @@ Padding, signal layers and supply layers passed as well. The reserved-track chec
 First route around the held trunks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow's own build folder then ran the chain from this stage (``make eco``, 12 threads, commit 9c5ef80). The trunk stage repeated the trial's figures (2,451 pads, 0 markers in both routes). The detailed route of the signal nets went from 59,134 markers after its first pass to 12,107, 184, 58 and 27, and held at 26 from its twelfth pass to its twenty-fourth. Its post-processing then stopped on the router's connectivity check (DRT-0206), on three trunks (``clknet_leaf_199_clk``, ``clknet_leaf_78_clk``, ``clknet_leaf_46_clk``), each with one pin not reached; the route took 66 minutes and wrote no database. On the trunk stage's database the three trunks hold wires and no guides, but the router's message gives each over 100 guides, and its list of unconnected objects holds a stub and some of the top's M6 and M7 pieces: the router takes up the wire of a net without a guide where it meets a violation, so the held trunks are not fixed, as was assumed. The route stages (main route, ECO route and ECO reroute) now make the trunks special nets for each detailed route, whose wires the router reads as fixed shapes and does not change, and plain nets again after it. That run was started again from the trunk stage; its results are not part of this record.
+The flow's own build folder then ran the chain from this stage (``make eco``, 12 threads, commit 9c5ef80). The trunk stage repeated the trial's figures (2,451 pads, 0 markers in both routes). The detailed route of the signal nets went from 59,134 markers after its first pass to 12,107, 184, 58 and 27, and held at 26 from its twelfth pass to its twenty-fourth. Its post-processing then stopped on the router's connectivity check (DRT-0206), on three trunks (``clknet_leaf_199_clk``, ``clknet_leaf_78_clk``, ``clknet_leaf_46_clk``), each with one pin not reached; the route took 66 minutes and wrote no database. On the trunk stage's database the three trunks hold wires and no guides, but the router's message gives each over 100 guides, and its list of unconnected objects holds a stub and some of the top's M6 and M7 pieces: the router takes up the wire of a net without a guide where it meets a violation, so the held trunks are not fixed, as was assumed. The route stages (main route, ECO route and ECO reroute) now make the trunks special nets for each detailed route, whose wires the router reads as fixed shapes and does not change, and plain nets again after it. That run was started again from the trunk stage (commit 1fbb8a0, 12 threads). The trunk stage again ended at 0 markers in both routes. The detailed route, with the trunks as special nets, went from 54,373 markers after its first pass to 14,811 and reached 0 markers in its eighteenth pass (30 minutes), and then the router crashed while writing its results back to the database (signal 11 in ``odb::dbITerm::setAccessPoint``, called from ``drt::io::Writer::updateDbAccessPoints``), so again no routed database was written. The crash lies in the router's write-back of pin access points, most likely for the pins of the special nets, whose access the router does not compute; this was not traced further. A next route has to hold the trunks another way, or give their pins access points before the route.
 
 What this does not show yet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A detailed route of the signal nets around the held trunks that ends, the ECO's trunk stage and routes, and the sign-off of that level.
+- A detailed route of the signal nets around the held trunks that writes its database (the second reached 0 markers and crashed in its write-back), the ECO's trunk stage and routes, and the sign-off of that level.
 - That the merged trunk wires are connected is shown only by the router's connectivity check in the top route, before the merge; the three trunks above broke in the main route, not in the merge, as far as the router's list shows. The merge itself (wire append, pad and port metal, one via a pad) is checked by the detailed route's connectivity check and by sign-off's LVS once a level is routed.
 - Whether the 26 markers that held in the main route lie against trunk wires was not read; with the trunks fixed, the router can only resolve them through the signal nets.
