@@ -105,19 +105,3 @@ proc drc_report_nets {file} {
   if {$markers && !$named} { incr unnamed }
   return [list $markers [dict values $nets] $unnamed]
 }
-
-# The router keeps the wire of a net without a guide, but still takes it up where it meets a
-# violation: on the first route around the held trunks three trunks lost a pin that way and the
-# route stopped on its connectivity check (DRT-0206). The trunks are therefore made special nets
-# for each detailed route, whose wires the router reads as fixed shapes and never changes, and
-# plain nets again after it. Needs clock_network (scripts/report_common.tcl).
-proc hold_trunks {hold} {
-  foreach net [lindex [clock_network] 0] {
-    if {$hold} {
-      if {[$net getWire] eq "NULL"} { error "trunk [$net getName] has no wire to hold" }
-      $net setSpecial
-    } else {
-      $net clearSpecial
-    }
-  }
-}

@@ -95,14 +95,14 @@ The detailed router reads the design (ports, pins and blockages) once in a sessi
 Stage
 ~~~~~
 
-The trunk route is now a stage of the chain, between the global and the detailed route (``flow/trunk_route.tcl`` and ``flow/trunk_routing.tcl``, in two sessions, ``flow/trunk_stubs.tcl`` and ``flow/trunk_tops.tcl``; ``5_2_trunk.odb``), and the detailed route reads its database:
+The trunk route stage (``flow/trunk_route.tcl`` and ``flow/trunk_routing.tcl``, in two sessions, ``flow/trunk_stubs.tcl`` and ``flow/trunk_tops.tcl``; ``5_2_trunk.odb``) was put into the chain between the global and the detailed route by commit 24ccb48, and taken out again by a later commit (see the end of this section):
 
 - Pads. Each trunk pin gets a landing pad on M6 (0.144 by 0.032 um) inside its own window (its box grown by the stub reach, 1 um), at a point of the trunk lattice: an M6 track midway between two reserved M6 tracks, under an M7 track midway between two reserved M7 tracks, 0.256 um apart both ways. No two pads share a point, no pad touches a supply shape on M5 to M7 or an SRAM, and the points above and below a pad are kept from the pads of other trunks, since the top leaves its port along the port's M7 track.
 - Stubs (first session). Each pin moves to a net of its own, whose other pin is its pad, made a port. The stubs are routed together with M3 to M5 blocked outside the windows and each window fenced on M2, and the database is written.
 - Tops (second session). Each trunk's pads are joined by a net of its own, with the trunk's non-default rule, whose pins are ports on M7 over the pads (a port on M6 would overlap the stub's pad, a net of its own). Its guides are the trunk's global route guides, whatever their layer, laid on M6 and M7, and each pad's window on M6 and M7. M3 to M5 are blocked over the die but for a hole 0.08 um around each stub's own shapes on each layer, and the blockages count as minimum-width wires for the spacing rules.
 - Merge. The pins go back to their trunk, whose wire takes its stubs' wires, the metal of its pads, a via from each pad to the M7 port with the port's metal, and its top's wire. Stub nets, top nets and ports are removed, and every other net gets its guides back.
 
-The timing ECO sizes up and copies leaf drivers, whose inputs are trunk pins, and takes the wire off every net on a changed cell. The ECO is therefore split into three stages: the repair and placement (``flow/eco.tcl``, ``5_3_eco_placed.odb``), the same trunk route for the trunks without a wire (``flow/eco_trunk.tcl``, ``5_3_eco_trunk.odb``), which first takes up every signal net with a wire in one of their windows and gives it the main route's guides, and the ECO's detailed route (``flow/eco_route.tcl``, ``5_3_eco.odb``). A trunk routed again by the ECO keeps its old wire's M6 and M7 shapes as guides beside the incremental global route's. The reroute stage never takes up a trunk: a marker between a trunk and a signal net is taken up through the signal net.
+The timing ECO sizes up and copies leaf drivers, whose inputs are trunk pins, and takes the wire off every net on a changed cell. With the stage in the chain, the ECO was therefore split into three stages (taken out again with the stage; they never ran): the repair and placement (``flow/eco.tcl``, ``5_3_eco_placed.odb``), the same trunk route for the trunks without a wire (``flow/eco_trunk.tcl``, ``5_3_eco_trunk.odb``), which first takes up every signal net with a wire in one of their windows and gives it the main route's guides, and the ECO's detailed route (``flow/eco_route.tcl``, ``5_3_eco.odb``). A trunk routed again by the ECO keeps its old wire's M6 and M7 shapes as guides beside the incremental global route's. The reroute stage never takes up a trunk: a marker between a trunk and a signal net is taken up through the signal net.
 
 Trials
 ~~~~~~
@@ -147,3 +147,4 @@ What this does not show yet
 - A detailed route of the signal nets around the held trunks that writes its database (the second reached 0 markers and crashed in its write-back), the ECO's trunk stage and routes, and the sign-off of that level.
 - That the merged trunk wires are connected is shown only by the router's connectivity check in the top route, before the merge; the three trunks above broke in the main route, not in the merge, as far as the router's list shows. The merge itself (wire append, pad and port metal, one via a pad) is checked by the detailed route's connectivity check and by sign-off's LVS once a level is routed.
 - Whether the 26 markers that held in the main route lie against trunk wires was not read; with the trunks fixed, the router can only resolve them through the signal nets.
+- Since neither route around the held trunks wrote a database, the chain wiring (the detailed route reading the trunk stage's database, the split ECO stages, the trunks held as special nets) was taken out again, and the route chain is the one signed off at commit 58600c1. The trunk route stage stays as a trial (``make trunk-route``), with the rule report's wire decoding moved to the shared report helpers, which it uses. Next: hold the trunks in the detailed route without the special-net crash (for example by giving their pins access points before the route), then put the stage back in the chain.

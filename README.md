@@ -56,9 +56,9 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 |---|---|
 | `make ci` | the test command: lock, testbench, coverage, mutants, the reference model's tests, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make synth floorplan place cts route eco final` | the flow stages, each saving a database under build/flow |
-| `make trunk-route` | the clock trunks routed ahead of the signal nets on the globally routed database: a pad on M6 in each pin's own window, stubs from the pins to the pads, and each trunk's pads joined on M6 and M7; part of the route chain, whose detailed route keeps the trunk wires |
+| `make trunk-route` | the clock trunks routed ahead of the signal nets on the globally routed database: a pad on M6 in each pin's own window, stubs from the pins to the pads, and each trunk's pads joined on M6 and M7; a trial outside the route chain (the detailed route still reads the global route's database) |
 | `make estimate-gap GAP_GRT_DB=... GAP_ROUTE_DB=... GAP_SPEF=...` | slack, clock and data delay of the worst endpoints on the global route's estimate against the extracted wires, and each layer's extracted resistance and capacitance against the estimate; it judges nothing |
-| `make eco` | the timing ECO on the routed database's extracted wires (clock leaves cut or sized up, slew, setup and hold repair), the trunk route again for the trunks on changed leaf drivers, the ECO's detailed route and the reroute of its last markers; the final database is its output |
+| `make eco` | the timing ECO on the routed database's extracted wires (clock leaves cut or sized up, slew, setup and hold repair) and the reroute of its route's last markers; the final database is its output |
 | `make timing-report TIMING_DB=...` | the flow's own setup, hold and slew report of a routed database on its extracted wires; it judges nothing |
 | `make views` | the hand-off views of the final database: GDS and netlist in build/flow, and in build/flow/views the LEF abstract with the reserved M6 and M7 tracks open, SPEF at SS, TT and FF, the SDC of each mode and a Liberty timing model at SS, TT and FF, each written with its corner alone |
 | `make views-commit` | copies the abstract and the timing models into views/, where sign-off's rebuilt check compares them with those just built |
@@ -84,4 +84,4 @@ Open items are listed in signoff/pending. The layout figures above come from the
   - An event in the cycle in which its kind's clear takes effect is not placed by the testbench, because that cycle moves with the phase of the two clocks. The interface's rule for it (the event is latched) is read from the RTL and not checked.
   - The ring response time is checked in the ring run at 850 MHz and at three other clock ratios (`clk` at 4 and 12 ns with `ring_clk` at 10 ns, and `ring_clk` at 4 ns with `clk` at 1.176 ns), on every access and behind forwarded words in three traffic shapes. The clocks are ideal, so a synchronizer that resolves one edge late is not modelled. A request sooner than four `clk` periods after the previous response is left untimed, and none came so soon.
   - The credits run checks that each port runs dry with beats waiting within 800 cycles, a deadline and not a figure of the interface, which bounds nothing there. The slowest port took 192 cycles in the credits runs from seeds 1 to 20.
-- Open, each in signoff/pending: 3,098 clock trunk shapes below M6 laid by the detailed router (the project's rule report), and so sign-off's fault check, which cannot plant the three rule faults while the rule report fails on the clean database; each fault was seen to fail the report with its own line when planted by hand (runs, Hand-off views and timing models). Two trunk routes ahead of the signal nets did not meet the rule: with the windows of all trunks open at once it stalled at 37 markers, and in groups whose pin windows do not touch the second group held at 483 markers. The third attempt, now the flow's trunk route stage (a pad on M6 in each pin's own window, stubs to the pads, then each trunk's pads joined on M6 and M7 in a session of its own), routed all 280 trunks of the globally routed database with 0 markers and 0 trunk shapes off M6 and M7 in the rule report (runs, Clock trunks routed ahead of the signal nets). The first detailed route around those trunks held at 26 markers and stopped on the router's connectivity check on three trunks whose wires it had taken up; with the trunks held as special nets the route reached 0 markers but the router crashed writing its result back (pin access points), so that level, with the ECO's own trunk stage, has no routed database and is not signed off. The rule report's row and the faults row therefore stay open, and the table above is still the earlier level's. The global route ended at setup +13.7 ps and hold +8.4 ps, short of the +25 and +10 ps set for starting the detailed route; the timing ECO closed the rest on the extracted wires (runs, Clock leaf drivers; Timing ECO on the leaf driver tree's routed level). Release 1.0 is not declared.
+- Open, each in signoff/pending: 3,098 clock trunk shapes below M6 laid by the detailed router (the project's rule report), and so sign-off's fault check, which cannot plant the three rule faults while the rule report fails on the clean database; each fault was seen to fail the report with its own line when planted by hand (runs, Hand-off views and timing models). Two trunk routes ahead of the signal nets did not meet the rule: with the windows of all trunks open at once it stalled at 37 markers, and in groups whose pin windows do not touch the second group held at 483 markers. The third attempt, the trunk route stage (a pad on M6 in each pin's own window, stubs to the pads, then each trunk's pads joined on M6 and M7 in a session of its own), routed all 280 trunks of the globally routed database with 0 markers and 0 trunk shapes off M6 and M7 in the rule report (runs, Clock trunks routed ahead of the signal nets). The first detailed route around those trunks held at 26 markers and stopped on the router's connectivity check on three trunks whose wires it had taken up; with the trunks held as special nets the route reached 0 markers but the router crashed writing its result back (pin access points). That level has no routed database, so the trunk stage was taken out of the route chain again (`make trunk-route` runs it alone) and the flow is the signed-off one of commit 58600c1. The rule report's row and the faults row therefore stay open, and the table above is still the earlier level's. The global route ended at setup +13.7 ps and hold +8.4 ps, short of the +25 and +10 ps set for starting the detailed route; the timing ECO closed the rest on the extracted wires (runs, Clock leaf drivers; Timing ECO on the leaf driver tree's routed level). Release 1.0 is not declared.
