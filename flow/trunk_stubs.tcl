@@ -65,8 +65,8 @@ if {$guide_input ne ""} {
 foreach net [[block] getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set box [$wire getBBox]
-  if {$box eq "NULL" || ![touches_window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+  # Every wire is decoded (about a minute for the whole routed level): this OpenROAD returns
+  # a wire's bounding box as a C++ optional, which its Tcl interface cannot read.
   set shapes [wire_shapes $net]
   set inside 0
   foreach shape $shapes {
