@@ -52,11 +52,13 @@ remove_fillers
 global_route -start_incremental
 
 # CLOCK LEAVES
-# Leaves over the clock pin slew limit are cut, and late leaf drivers sized up
-# (flow/eco_clock.tcl). This comes first, since it moves the clock arrivals that the repairs
-# below time against.
+# Leaves over the clock pin slew limit and late leaf drivers (flow/eco_clock.tcl). On the level
+# routed before the trunks were held, this step cut and sized them, first, since that moved the
+# clock arrivals that the repairs below time against.
 source flow/eco_clock.tcl
-foreach line [eco_clock_run] { puts $report "clock leaves: $line" }
+# The trunks hold their wires on M6 and M7, and no ECO stage can route one again on the routed
+# level (flow/eco_clock.tcl), so the step only reports here.
+foreach line [eco_clock_run 0] { puts $report "clock leaves: $line" }
 puts $report [slack_line "after the clock leaves"]
 
 # The flow holds test_mode at 0, so no stage buffered its net to the clock gates' SE pins
@@ -140,6 +142,10 @@ dict for {id boxes} $old_trunk_boxes {
   }
 }
 puts $report "trunks routed again by the ECO's trunk stage: [dict size $old_trunk_boxes]"
+if {[dict size $old_trunk_boxes]} {
+  close $report
+  error "the ECO changed pins on [dict size $old_trunk_boxes] clock trunks, which no ECO stage can route again on the routed level"
+}
 
 # The detailed router routes every net that has a guide and keeps the wires of nets without
 # one. Only the nets routed again keep their guides, so that the router takes up those alone.
