@@ -408,7 +408,7 @@ The product's rules are applied by script over the installed kit. They only tigh
 - One site (0.054 um) of padding on each side of each standard cell with five or more signal pins, applied before each legalization. Only filler may stand in it. SDFHx1 has five signal pins, which pads all scan flops.
 - Every fourth M6 and M7 track (index 0 mod 4 on the track grid, counted from the die origin) is reserved for chip feedthroughs. It is blocked over the whole die, macros included, before global routing, and no shape may sit on it.
 - Clock trunks run on M6 and M7 only, at double spacing, down to the last buffer level.
-- A trunk route ahead of the signal nets is a trial outside the flow's route chain (``make trunk-route``): each trunk pin gets a landing pad on M6 within 1 um of the pin, on a track midway between two reserved M6 tracks and under one midway between two reserved M7 tracks; a stub from the pin to its pad is routed with M3 to M5 blocked outside the pins' windows, and each trunk's pads are then joined on M6 and M7 with M3 to M5 blocked elsewhere. On the globally routed level of the leaf driver tree it left no trunk shape off M6 and M7, but no detailed route around the held trunks has yet written a database (runs, Clock trunks routed ahead of the signal nets), so the flow's detailed route still lays the trunks below M6 in places.
+- A trunk route ahead of the signal nets is a trial outside the flow's route chain (``make trunk-route``): each trunk pin gets a landing pad on M6 within 1 um of the pin, on a track midway between two reserved M6 tracks and under one midway between two reserved M7 tracks; a stub from the pin to its pad is routed with M3 to M5 blocked outside the pins' windows, and each trunk's pads are then joined on M6 and M7 with M3 to M5 blocked elsewhere. On the globally routed level of the leaf driver tree it left no trunk shape off M6 and M7, and the route around the held trunks wrote a level whose rule report passed, but whose signal wires keep too little spacing to the trunks (sign-off's routing, DRC and LVS checks failed on it; runs, Clock trunks routed ahead of the signal nets), so the flow's detailed route still reads the global route's database and lays the trunks below M6 in places.
 - Signals use M1 to M7. Power straps are on M8 and M9, rails on M1 and M2, and the via stacks between them stay off the reserved tracks.
 - LVT is the main flavour. SLVT is at most 28% of instances, and RVT may be used for leakage. The W = 6 netlist of the first synthesis has 23% SLVT.
 - Static IR drop is at most 3% on each rail, with each SRAM macro taken at 2 mW as if accessed every cycle.

@@ -1,5 +1,4 @@
 source flow/common.tcl
-source scripts/report_common.tcl
 set ::clock_tree_built 1
 load_corners $build_dir/5_2_route.odb
 set_propagated_clock [all_clocks]
@@ -30,35 +29,15 @@ foreach inst [[block] getInsts] {
 }
 
 # REPAIR
-# The trunks hold wires and no guides since the trunk route, and the global router loads no
-# route unless every net has guides (grt::have_routes read false on the trunk route's
-# database), so the trunks take back the global route's guides for this session. The nets
-# that keep their wires lose their guides again below.
-source flow/eco_routing.tcl
-set grt_db [odb::dbDatabase_create]
-odb::read_db $grt_db $build_dir/5_1_grt.odb
-set grt_block [[$grt_db getChip] getBlock]
-set trunks_guided 0
-foreach net [lindex [clock_network] 0] {
-  if {[llength [$net getGuides]]} continue
-  set grt_net [$grt_block findNet [$net getName]]
-  if {$grt_net eq "NULL" || ![llength [$grt_net getGuides]]} { error "trunk [$net getName] has no guide in 5_1_grt.odb" }
-  guides_restore $net [guide_list $grt_net]
-  incr trunks_guided
-}
-puts $report "trunks given the global route's guides for the incremental global route: $trunks_guided"
-if {![grt::have_routes]} { error "the global router loads no route from 5_2_route.odb" }
 remove_fillers
 global_route -start_incremental
 
 # CLOCK LEAVES
-# Leaves over the clock pin slew limit and late leaf drivers (flow/eco_clock.tcl). On the level
-# routed before the trunks were held, this step cut and sized them, first, since that moved the
-# clock arrivals that the repairs below time against.
+# Leaves over the clock pin slew limit are cut, and late leaf drivers sized up
+# (flow/eco_clock.tcl). This comes first, since it moves the clock arrivals that the repairs
+# below time against.
 source flow/eco_clock.tcl
-# The trunks hold their wires on M6 and M7, and no ECO stage can route one again on the routed
-# level (flow/eco_clock.tcl), so the step only reports here.
-foreach line [eco_clock_run 0] { puts $report "clock leaves: $line" }
+foreach line [eco_clock_run] { puts $report "clock leaves: $line" }
 puts $report [slack_line "after the clock leaves"]
 
 # The flow holds test_mode at 0, so no stage buffered its net to the clock gates' SE pins
@@ -110,16 +89,6 @@ foreach inst [[block] getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getId] $net }
   }
 }
-# A trunk among them is routed again by the ECO's trunk stage (flow/eco_trunk.tcl). Its old
-# wire's M6 and M7 shapes are kept and become guides beside those of the incremental global
-# route, so that its new route can take the corridor that the old one leaves.
-set trunk_ids [dict create]
-foreach net [lindex [clock_network] 0] { dict set trunk_ids [$net getId] 1 }
-set old_trunk_boxes [dict create]
-dict for {id net} $touched {
-  if {![dict exists $trunk_ids $id] || [$net getWire] eq "NULL"} continue
-  dict set old_trunk_boxes $id [lmap shape [wire_shapes $net] { expr {[lindex $shape 0] in {M6 M7} ? [lrange $shape 1 4] : [continue]} }]
-}
 set cleared 0
 dict for {id net} $touched {
   set wire [$net getWire]
@@ -134,35 +103,59 @@ foreach name [dict keys $before] {
 }
 puts $report "cells new, resized or moved: $changed_cells; removed: $removed; nets routed again: [dict size $touched] ($cleared had wires)"
 global_route -end_incremental
-set tech [ord::get_db_tech]
-dict for {id boxes} $old_trunk_boxes {
-  set net [odb::dbNet_getNet [block] $id]
-  foreach box $boxes {
-    foreach name {M6 M7} { odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $name] [odb::new_Rect {*}$box] 0 }
-  }
-}
-puts $report "trunks routed again by the ECO's trunk stage: [dict size $old_trunk_boxes]"
-if {[dict size $old_trunk_boxes]} {
-  close $report
-  error "the ECO changed pins on [dict size $old_trunk_boxes] clock trunks, which no ECO stage can route again on the routed level"
-}
 
 # The detailed router routes every net that has a guide and keeps the wires of nets without
 # one. Only the nets routed again keep their guides, so that the router takes up those alone.
-# A net which must be routed again after all takes its guides from the main route's database.
+# The cleared guides are kept aside, so that a net which must be routed again after all gets
+# its guides back.
+source flow/eco_routing.tcl
 set unguided 0
+set saved_guides [dict create]
 foreach net [[block] getNets] {
   if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+    dict set saved_guides [$net getId] [guide_list $net]
     $net clearGuides
     incr unguided
   }
 }
 puts $report "guides kept on [expr {[llength [[block] getNets]] - $unguided}] nets, cleared on $unguided routed nets"
 
-close $report
+proc reroute_nets {nets} {
+  global saved_guides
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {[dict exists $saved_guides [$net getId]]} { guides_restore $net [dict get $saved_guides [$net getId]] }
+  }
+}
 
-# The repaired and legalized database goes to the trunk route of the ECO (flow/eco_trunk.tcl),
-# which routes again the trunks of changed leaf drivers, and then to the ECO's detailed route
-# (flow/eco_route.tcl).
+# The repaired and legalized database is kept, so that a new detailed route can start here.
 write_db $build_dir/5_3_eco_placed.odb
 
+# DETAILED ROUTE AND FILL
+# On the routed level of the changed RTL the ECO's route fell from 7,172 violations to 235 in
+# five passes, then by a few a pass to 209 at its twelfth, and rose to 408 by its twentieth
+# (runs, Timing ECO on the routed level). It stops after eight passes, and the reroute stage
+# routes its markers' nets afresh. The router can stop on a pin without an access point
+# (DRT-1231) on a net that kept its wire next to a changed cell: that net loses its wire, gets
+# its guides back, and the route runs again, at most six times. An error that names no net
+# stops the stage.
+set route_rounds 0
+while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 \
+                      -output_drc $build_dir/reports/5_3_eco_drc.rpt]] ne ""} {
+  incr route_rounds
+  puts $report "detailed route stopped: $message"
+  set nets [nets_in_message $message]
+  if {$route_rounds > 6 || [llength $nets] == 0} {
+    close $report
+    error "ECO detailed route failed: $message"
+  }
+  reroute_nets $nets
+  puts $report "  [llength $nets] nets named in it lose their wires: [lmap net $nets { $net getName }]"
+}
+filler_placement [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+check_placement -verbose
+global_connect
+close $report
+
+write_db $build_dir/5_3_eco.odb

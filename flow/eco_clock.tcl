@@ -10,13 +10,7 @@
 #   registers keep their stage count, as at the clock tree stage.
 # - A leaf driver with a pin later than eco_latency_limit at SS gets the next drive strength
 #   of its kind, once.
-# Both work on leaf drivers only: the trunks keep their buffers. Both change the pins on a
-# trunk, though (a copy's input, a larger input), so the trunk loses its wire and must be routed
-# again. On the routed level with the trunks held on M6 and M7, the ECO's trunk stage could not
-# do that: its blockages over M3 to M5 lie on every routed signal wire there (734,368 markers
-# half-way through its stub route's first pass, stopped). So the ECO on that level runs this
-# step as a report only (eco_clock_run 0): the leaves it would cut or size are listed and left
-# as they are (runs, Clock trunks routed ahead of the signal nets).
+# Both work on leaf drivers only: the trunks keep their buffers and their wires.
 
 set eco_leaf_slew_limit 66e-12                  ;# SS clock pin slew that splits a leaf, in s
 set eco_latency_limit 340.0                     ;# SS late arrival that sizes a leaf driver up, in ps
@@ -145,19 +139,12 @@ proc eco_leaf_split {driver net index} {
 # step. A second step was tried on the routed level of the leaf driver tree and made the latest
 # pin later: the larger inputs of every leaf driver on one trunk net load that net, and the
 # whole branch arrives later.
-proc eco_clock_run {{apply 1}} {
+proc eco_clock_run {} {
   global eco_leaf_slew_limit eco_latency_limit eco_leaf_upsize
   set lines {}
   set copies 0
   dict for {name entry} [eco_clock_leaves] {
     lassign $entry driver net slew latest
-    if {!$apply} {
-      if {$slew > $eco_leaf_slew_limit || $latest > $eco_latency_limit} {
-        lappend lines [format "%s (%s) %.1f ps slew, %.1f ps at SS, %d pins: not changed" $name \
-          [[$driver getMaster] getName] [expr {$slew * 1e12}] $latest [expr {[$net getITermCount] - 1}]]
-      }
-      continue
-    }
     if {$slew > $eco_leaf_slew_limit} {
       set copy [eco_leaf_split $driver $net [incr copies]]
       if {$copy ne ""} {

@@ -1,12 +1,7 @@
 source flow/common.tcl
-source scripts/report_common.tcl
 source flow/eco_routing.tcl
-source flow/trunk_hold.tcl
 read_db $build_dir/5_3_eco.odb
-clear_pin_access
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-set trunk_ids [dict create]
-foreach net [lindex [clock_network] 0] { dict set trunk_ids [$net getId] 1 }
 
 # ROUTING AGAIN THE NETS OF THE ECO ROUTE'S LAST VIOLATIONS
 # The ECO's detailed route keeps the wires of every net it was not asked to route, and some of
@@ -29,14 +24,11 @@ puts $report "ECO route: $markers markers, [llength $nets] nets named, $unnamed 
 puts "ECO route: $markers markers, [llength $nets] nets named, $unnamed markers that name no net"
 
 # Each net given loses its wire and gets its guides back, from this database's saved guides or
-# from the main route's. Returns how many took the main route's. A clock trunk keeps its wire,
-# which is the trunk route's: a marker between a trunk and a signal net is taken up through
-# the signal net.
+# from the main route's. Returns how many took the main route's.
 proc take_up_nets {nets} {
-  global saved_guides guide_block report trunk_ids
+  global saved_guides guide_block report
   set from_main 0
   foreach net $nets {
-    if {[dict exists $trunk_ids [$net getId]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     if {[llength [$net getGuides]]} continue
@@ -62,13 +54,6 @@ set last_markers $markers
 while {$markers && $round < 3} {
   incr round
   if {$unnamed} { puts $report "round $round: $unnamed markers name no net and are left to the router" }
-  set trunks_named [llength [lmap net $nets { expr {[dict exists $trunk_ids [$net getId]] ? $net : [continue]} }]]
-  set nets [lmap net $nets { expr {[dict exists $trunk_ids [$net getId]] ? [continue] : $net} }]
-  if {$trunks_named} { puts $report "round $round: $trunks_named clock trunks named keep their wires" }
-  if {![llength $nets]} {
-    puts $report "round $round: no signal net named, no further round"
-    break
-  }
   set chosen [dict create]
   foreach net $nets { dict set chosen [$net getId] 1 }
   # Guides off every routed net that is not chosen, kept aside for a later round.
@@ -83,7 +68,6 @@ while {$markers && $round < 3} {
   # A pin without an access point (DRT-1231) stops the router: the nets named in its output
   # are taken up as well, and the round's route runs again, at most three times.
   set tries 0
-  hold_trunks 1
   while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 -output_drc $drc_file]] ne ""} {
     set stopped [nets_in_message $message]
     if {[incr tries] > 3 || ![llength $stopped]} {
@@ -93,7 +77,6 @@ while {$markers && $round < 3} {
     puts $report "round $round: detailed route stopped: $message; [llength $stopped] nets named in it are taken up"
     take_up_nets $stopped
   }
-  hold_trunks 0 $build_dir/5_3_eco.odb
   lassign [drc_report_nets $drc_file] markers nets unnamed
   puts $report "round $round: $markers markers left, [llength $nets] nets named, $unnamed markers that name no net"
   puts "round $round: $markers markers left"

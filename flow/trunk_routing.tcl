@@ -1,12 +1,14 @@
 # CLOCK TRUNKS, ROUTED AHEAD OF THE SIGNAL NETS
-# Sourced by flow/trunk_route.tcl, on the globally routed database, and by flow/eco_trunk.tcl,
-# on the timing ECO's placed database, each run twice (TRUNK_PART stubs, then tops), with:
+# Sourced by flow/trunk_route.tcl, on the globally routed database, run twice (TRUNK_PART
+# stubs, then tops), with:
 #   trunk_input   database read
 #   trunk_output  database written
 #   trunk_name    name of the stage's reports
 #   guide_input   database whose guides a signal net takes when its wire is taken up, or ""
 # The trunks routed here are the clock trunks without a wire: all of them on the globally
-# routed database, and on the ECO's those whose pins the ECO changed.
+# routed database. On a routed database (a timing ECO's, whose changed leaf drivers lose their
+# trunks' wires) a guide database would give the taken-up signal nets their guides; no stage
+# runs it that way yet.
 #
 # The product's rule keeps every clock trunk on M6 and M7, except within the stub reach (1 um)
 # of one of its own pins. Given the trunks alone, the detailed router still laid trunk runs on
@@ -28,12 +30,14 @@
 #      route of a session, so the tops are routed in a session of their own.
 #   4. Merge. The pins go back to the trunk, whose wire becomes its stubs, its pads, a via up
 #      to each M7 port and its top. The stub nets, the top nets and the ports are removed.
-# The trunks then hold wires and no guides. Each later detailed route holds them as special
-# nets (hold_trunks, flow/eco_routing.tcl), whose wires it reads as fixed shapes, and lays the
-# signal nets around them.
+# The trunks then hold wires and no guides. A detailed route around them took up parts of three
+# trunks. With the trunks made special nets and the pin access catalog cleared, it wrote its
+# database, but with signal wires short of the trunks' spacing and 10 shorts at sign-off (runs,
+# Clock trunks routed ahead of the signal nets), so the route chain does not read this stage's
+# database yet.
 source scripts/report_common.tcl
 source flow/eco_routing.tcl
-source flow/trunk_hold.tcl
+source flow/pin_access.tcl
 read_db $build_dir/[expr {$::env(TRUNK_PART) eq "stubs" ? $trunk_input : "${trunk_name}_stubs.odb"}]
 clear_pin_access
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]

@@ -95,14 +95,14 @@ The detailed router reads the design (ports, pins and blockages) once in a sessi
 Stage
 ~~~~~
 
-The trunk route stage (``flow/trunk_route.tcl`` and ``flow/trunk_routing.tcl``, in two sessions, ``flow/trunk_stubs.tcl`` and ``flow/trunk_tops.tcl``; ``5_2_trunk.odb``) was put into the chain between the global and the detailed route by commit 24ccb48, and taken out again by a later commit (see the end of this section):
+The trunk route stage (``flow/trunk_route.tcl`` and ``flow/trunk_routing.tcl``, in two sessions, ``flow/trunk_stubs.tcl`` and ``flow/trunk_tops.tcl``; ``5_2_trunk.odb``) was put into the chain between the global and the detailed route by commit 24ccb48, taken out again by commit 1c2c493 when neither route around the held trunks wrote a database, put back by commit 20e6a94 with the two fixes described under "Route around the held trunks that wrote its database", and taken out again after that level's sign-off:
 
 - Pads. Each trunk pin gets a landing pad on M6 (0.144 by 0.032 um) inside its own window (its box grown by the stub reach, 1 um), at a point of the trunk lattice: an M6 track midway between two reserved M6 tracks, under an M7 track midway between two reserved M7 tracks, 0.256 um apart both ways. No two pads share a point, no pad touches a supply shape on M5 to M7 or an SRAM, and the points above and below a pad are kept from the pads of other trunks, since the top leaves its port along the port's M7 track.
 - Stubs (first session). Each pin moves to a net of its own, whose other pin is its pad, made a port. The stubs are routed together with M3 to M5 blocked outside the windows and each window fenced on M2, and the database is written.
 - Tops (second session). Each trunk's pads are joined by a net of its own, with the trunk's non-default rule, whose pins are ports on M7 over the pads (a port on M6 would overlap the stub's pad, a net of its own). Its guides are the trunk's global route guides, whatever their layer, laid on M6 and M7, and each pad's window on M6 and M7. M3 to M5 are blocked over the die but for a hole 0.08 um around each stub's own shapes on each layer, and the blockages count as minimum-width wires for the spacing rules.
 - Merge. The pins go back to their trunk, whose wire takes its stubs' wires, the metal of its pads, a via from each pad to the M7 port with the port's metal, and its top's wire. Stub nets, top nets and ports are removed, and every other net gets its guides back.
 
-The timing ECO sizes up and copies leaf drivers, whose inputs are trunk pins, and takes the wire off every net on a changed cell. With the stage in the chain, the ECO was therefore split into three stages (taken out again with the stage; they never ran): the repair and placement (``flow/eco.tcl``, ``5_3_eco_placed.odb``), the same trunk route for the trunks without a wire (``flow/eco_trunk.tcl``, ``5_3_eco_trunk.odb``), which first takes up every signal net with a wire in one of their windows and gives it the main route's guides, and the ECO's detailed route (``flow/eco_route.tcl``, ``5_3_eco.odb``). A trunk routed again by the ECO keeps its old wire's M6 and M7 shapes as guides beside the incremental global route's. The reroute stage never takes up a trunk: a marker between a trunk and a signal net is taken up through the signal net.
+The timing ECO sizes up and copies leaf drivers, whose inputs are trunk pins, and takes the wire off every net on a changed cell. With the stage in the chain, the ECO is therefore split into three stages (taken out with the stage by commit 1c2c493 before they had run, and back with it): the repair and placement (``flow/eco.tcl``, ``5_3_eco_placed.odb``), the same trunk route for the trunks without a wire (``flow/eco_trunk.tcl``, ``5_3_eco_trunk.odb``), which first takes up every signal net with a wire in one of their windows and gives it the main route's guides, and the ECO's detailed route (``flow/eco_route.tcl``, ``5_3_eco.odb``). A trunk routed again by the ECO keeps its old wire's M6 and M7 shapes as guides beside the incremental global route's. The reroute stage never takes up a trunk: a marker between a trunk and a signal net is taken up through the signal net.
 
 Trials
 ~~~~~~
@@ -141,10 +141,56 @@ First route around the held trunks
 
 The flow's own build folder then ran the chain from this stage (``make eco``, 12 threads, commit 9c5ef80). The trunk stage repeated the trial's figures (2,451 pads, 0 markers in both routes). The detailed route of the signal nets went from 59,134 markers after its first pass to 12,107, 184, 58 and 27, and held at 26 from its twelfth pass to its twenty-fourth. Its post-processing then stopped on the router's connectivity check (DRT-0206), on three trunks (``clknet_leaf_199_clk``, ``clknet_leaf_78_clk``, ``clknet_leaf_46_clk``), each with one pin not reached; the route took 66 minutes and wrote no database. On the trunk stage's database the three trunks hold wires and no guides, but the router's message gives each over 100 guides, and its list of unconnected objects holds a stub and some of the top's M6 and M7 pieces: the router takes up the wire of a net without a guide where it meets a violation, so the held trunks are not fixed, as was assumed. The route stages (main route, ECO route and ECO reroute) now make the trunks special nets for each detailed route, whose wires the router reads as fixed shapes and does not change, and plain nets again after it. That run was started again from the trunk stage (commit 1fbb8a0, 12 threads). The trunk stage again ended at 0 markers in both routes. The detailed route, with the trunks as special nets, went from 54,373 markers after its first pass to 14,811 and reached 0 markers in its eighteenth pass (30 minutes), and then the router crashed while writing its results back to the database (signal 11 in ``odb::dbITerm::setAccessPoint``, called from ``drt::io::Writer::updateDbAccessPoints``), so again no routed database was written. The crash lies in the router's write-back of pin access points, most likely for the pins of the special nets, whose access the router does not compute; this was not traced further. A next route has to hold the trunks another way, or give their pins access points before the route.
 
+Route around the held trunks that wrote its database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk stage went back into the chain (commit 20e6a94) with two fixes, both found on this level's own build from the RTL (12 threads for the routes):
+
+- Pin access catalog. The globally routed database already holds a stored pin access catalog (105,933 instances with stored access in 4 slots, and about 10,100 further access points), and each detailed route writes its own back. Each stage that routes in detail (the trunk stage's two routes, the detailed route, the ECO's routes) now clears the catalog right after reading its database, so that the router computes the access of every instance again (``clear_pin_access``, now ``flow/pin_access.tcl``). Why the earlier route crashed in its write-back of access points was not traced; with the clear, the route around the held trunks wrote its database.
+- Trunk wires. That database held all 280 trunks without a wire (counted by a script on ``5_2_route.odb``; the trunk stage's database held all 280 with theirs): the router's write-back drops the wires of the special nets that it held. On release, each route stage now copies every trunk's wire back from the database its session read, opcode by opcode (layers, vias, rules and pins found by name), and stops unless the copy lays the same shapes, compared shape by shape (``restore_trunk_wires``). The 280 wires came back in 4 seconds. The comparison was seen to fail once on a faulty copy (one extra M6 segment on ``ring_clk``).
+- A third fault stopped the ECO's trunk stage at once: this OpenROAD returns a wire's bounding box as a C++ optional, which its Tcl interface cannot read, so the stage now decodes every wire (about a minute for the routed level).
+
+The trunk stage repeated the trial's figures (stubs 0 markers; tops 260, 31, 10, 9, 9 and 0). The detailed route went from 54,373 markers after its first pass to 14,811, 12,568, 1,378, 177, 33, 9, 8, 8 and 0 in its tenth pass, in 37.7 minutes (22.3 GB peak); an earlier run of the same route, before the wire copy was added, took 33.0 minutes to the same count.
+
+On the extracted wires of that routed level (the ECO's extraction):
+
+==========================================  ==================================  ==================================
+Figure at SS                                Level routed before (runs 17)       Held trunks
+==========================================  ==================================  ==================================
+Setup (ECO extraction)                      -8.6 ps                             +4.2 ps
+Hold at FF (ECO extraction)                 -7.8 ps                             -8.3 ps
+Latest register clock pin                   352.0 ps                            365.6 ps
+Mean over the clock pins                    308.5 ps                            316.5 ps
+Worst clock pin slew                        70.9 ps                             71.8 ps
+==========================================  ==================================  ==================================
+
+The clock report's path to the latest pin (``g_stream[1].u_order_queue/ack[61]``) at SS: port buffer 25.7 ps, root ``clkbuf_0_clk`` 80.8 ps, ``clkbuf_2_3_0_clk`` 56.0 ps, ``clkbuf_5_25__f_clk`` 80.2 ps, ``clkbuf_leaf_153_clk`` 75.2 ps, leaf driver ``clock_leaf_buffer82`` 34.6 ps and the leaf wire 4.0 ps; each stage's figure includes the wire from the stage before. The same branch read 67.4 and 60.3 ps for its last two trunk stages on the level routed before. The held trunks run on M6 and M7 between lanes, with a via stack from each pin up to its pad, and arrive later than the trunks that the router laid partly on M2 to M5; which part of that is the via stacks and which the longer wires was not measured.
+
+Timing ECO on the held-trunk level
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO's clock leaf step sized up 56 leaf drivers and cut one leaf in two (the copy's input is a trunk pin), which took the wires off 10 trunks. The ECO's trunk stage then took up 3,248 routed signal nets with a shape in those trunks' pin windows and placed 90 pads, and its stub route counted 734,368 markers half-way through its first pass: its blockages over M3 to M5 lie on every routed signal wire there, as the tops' blockages did on the stubs before the holes (see the trials above). It was stopped. On a routed level no ECO stage can therefore route a trunk again, and the leaf step now only reports on this level (commit f34c390): 68 leaves over its slew or latency threshold are listed and left as they are, and the ECO stops if it changes a pin on a trunk.
+
+The ECO then ran on the held-trunk level with the leaf step as a report (commit f34c390, 12 threads): the electrical repair changed nothing at SS, and the setup and hold repair (242 hold buffers, 7 buffers in all for setup) took setup from +4.2 to +8.1 ps and hold from -8.3 to +8.0 ps on its own extraction, with 251 cells new, resized or moved, 501 nets routed again and no trunk pin changed. Its route went from 1,127 markers after its first pass to 79, 44, 20, 20, 18, 18 and 18 (11.9 minutes, 26.4 GB peak), and the reroute stage took up the 36 nets named by those 18 markers and ended its first round at 0 markers (515, 20, 19, 2, 2 and 0 over its passes). Each route stage gave the 280 trunks their wires back.
+
+Sign-off of the held-trunk level
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` on that level (commit f34c390, 11 threads) ended SIGNOFF FAIL: 24 checks passed; failed routing, drc, lvs, clocks, rebuilt and faults.
+
+- The project's rule report passed on the final database (its trunk section: 280 trunks, no trunk shape off M6 and M7, 0 of 280 trunks without 2x spacing; padding, reserved tracks, signal and supply layers pass), and sign-off's fault check planted each of the three rule faults and saw the report fail on each; its only failing item asks to remove the pending row for faults.
+- Routing, DRC and LVS: the routing check lists corner spacing on M2 to M7 and cut shorts on V2 to V6 (for example 75 on M3 and 50 on M4), each between a trunk and a signal net; DRC found spacing misses on M2 to M7 and V4 to V6 in its sampled windows; LVS found 10 shorts, each joining a trunk to signal nets (``access_address[0]`` to ``clk`` among them). Read at eight of the DRC markers, each is a signal wire that ends 10 to 35 nm from a trunk wire on the same track, or overlaps a trunk's via metal near a pin. The detailed router counted 0 markers, so it does not check its routes against a special net's wires as it does against other nets; the stock recipe holds such nets as special wires, not as wires of a special net. Not tried yet.
+- Clocks: clock pin slew at TT 61.14 ps at 4 of 20,593 pins (limit 60), all on the leaf that the ECO did not cut; the port register items passed.
+- Slack, electrical, power, IR drop and the rest passed (setup +7.3 ps, hold +6.4 ps, 71.9 mW; SRAM paths and power are estimates). rebuilt failed only because the committed timing models are the earlier level's.
+- The project's clock report failed: latest clock pin 365.6 ps at SS (mean 316.5 ps). Scan shift, four-state reset and the floorplan report passed.
+
+Since this level fails routing, DRC and LVS, which the level routed before passes, the route chain was put back to that level's (the commit that follows f34c390): the detailed route reads the global route's database, and the ECO is the one signed off at commit 58600c1. The trunk stage stays as ``make trunk-route``, with the pin access clear and the ECO fix above; the held-trunk route stages, the wire copy and the split ECO are in the history (commits 20e6a94 and f34c390). The layout picture of the held-trunk level's final database is ``runs/layout_held_trunks.png``.
+
 What this does not show yet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A detailed route of the signal nets around the held trunks that writes its database (the second reached 0 markers and crashed in its write-back), the ECO's trunk stage and routes, and the sign-off of that level.
-- That the merged trunk wires are connected is shown only by the router's connectivity check in the top route, before the merge; the three trunks above broke in the main route, not in the merge, as far as the router's list shows. The merge itself (wire append, pad and port metal, one via a pad) is checked by the detailed route's connectivity check and by sign-off's LVS once a level is routed.
-- Whether the 26 markers that held in the main route lie against trunk wires was not read; with the trunks fixed, the router can only resolve them through the signal nets.
-- Since neither route around the held trunks wrote a database, the chain wiring (the detailed route reading the trunk stage's database, the split ECO stages, the trunks held as special nets) was taken out again, and the route chain is the one signed off at commit 58600c1. The trunk route stage stays as a trial (``make trunk-route``), with the rule report's wire decoding moved to the shared report helpers, which it uses. Next: hold the trunks in the detailed route without the special-net crash (for example by giving their pins access points before the route), then put the stage back in the chain.
+- The held trunks as special wires (``dbSWire``) during the detailed route, so that the router keeps its spacing to them, and the wires copied back after it.
+- The timing ECO cannot route a trunk again on the routed level, so on the held-trunk level it neither cuts the leaf over the clock pin slew threshold (71.8 ps at SS on ``g_stream[3].u_write_buffer/g_entry[4].u_entry_gate/u_cell``) nor sizes up the late leaf drivers. Two ways were not tried: cut and size the leaves before the trunk stage, on the global route's estimate, so that the trunk stage routes their new pins; or give the ECO's trunk stage blockages that leave the routed signal wires free.
+- The held trunks arrive later than the router's own trunks (latest pin 365.6 against 352.0 ps at SS on the routed levels). Which part of that is the via stacks from the pins to the pads and which the wire on the lanes was not measured. Double-width trunk wires on M6 and M7 would lower the wire part; not tried.
+- Why the router crashed writing its access points back, before the catalog was cleared, was not traced.
+- Whether the 26 markers that held in the first main route lay against trunk wires was not read.

@@ -30,6 +30,9 @@ Every run that decided something, newest last. Timing is at SS with 5% OCV and 3
 22 Timing ECO, leaf drivers         sign-off        +11.4     0.0       +6.7    0         0       15,740 um2
 23 Clock trunks in groups (17)      trunk route     \-        \-        \-      \-        483     \-
 24 Clock trunks, stubs (18)         trunk route     \-        \-        \-      \-        0       \-
+25 Held trunks (19)                 detailed route  +4.2      0.0       -8.3    0         0       \-
+26 Held trunks, timing ECO (20)     ECO route       +8.1      0.0       +8.0    \-        18      \-
+27 Held trunks, sign-off (21)       sign-off        +7.3      0.0       +6.4    0         fail    15,711 um2
 == ===============================  ==============  ========  ========  ======  ========  ======  ==================
 
 Hold in run 2 is with ideal clocks, and from run 3 on it is at FF with propagated clocks. DRC in run 5 is the detailed router's count after its first pass. (1) From one global route run by hand on the placed database, outside the flow. (2) Run 3 is the second of the four clock tree trials, after timing repair with placement parasitics; the other three trials are in its record. (3) Standard cells after the clock tree and timing repair (110,926 cells, 16,000 of them hold buffers), taps and fill aside, from the floorplan report on the repaired database. (4) 101,103 cells, 5,891 of them hold buffers from the clock tree stage, from the floorplan report on the globally routed database. (5) The detailed router's own count; sign-off's DRC passed on its 107 sampled windows.
@@ -53,3 +56,5 @@ Rows 18 and 19 are the flow with one leaf driver per cluster of clock pins (comm
 Rows 21 and 22 are the timing ECO on the routed database of row 20 and its sign-off (commits cd24dbb to 58600c1, 12 threads; runs, Timing ECO on the leaf driver tree's routed level). (16) Slack from the ECO's own repair on the extracted wires, SS and FF; the router's count after its ninth pass, which the reroute stage took to 0. Row 22's slack is sign-off's, from extracted parasitics, and its area is sign-off's cell area figure. Row 23 is the trunk route in groups whose pin windows do not touch, on a copy of row 19's globally routed database and 4 threads (runs, Clock trunks routed ahead of the signal nets). (17) The second group's count after its last pass; the first group routed clean and the third was stopped by hand.
 
 Row 24 is the third trunk attempt, the trunk route stage now in the chain (commit 24ccb48 and its trial versions, 12 threads; runs, Clock trunks routed ahead of the signal nets), on a copy of row 19's globally routed database in a build folder of its own. (18) Markers of its top route; its stub route also ended at 0. The rule report on its database found no trunk shape off M6 and M7.
+
+Rows 25 to 27 are the route chain with the trunk stage and the trunks held during each detailed route (commits 20e6a94 and f34c390, 12 threads; runs, Clock trunks routed ahead of the signal nets). (19) Slack from the timing ECO's extraction of the routed level, SS and FF. (20) Slack from the ECO's own repair; the router's count after its eighth pass, which the reroute stage took to 0. (21) Sign-off's slack and cell area; SIGNOFF FAIL on routing, DRC and LVS (signal wires too close to the held trunks), clocks, rebuilt and faults. The rule report passed on its final database. The flow's route chain went back to rows 19 to 22.
