@@ -1,4 +1,7 @@
 source flow/common.tcl
+source scripts/report_common.tcl
+source flow/pin_access.tcl
+source flow/trunk_hold.tcl
 set ::clock_tree_built 1
 load_corners $build_dir/5_2_route.odb
 set_propagated_clock [all_clocks]
@@ -29,15 +32,50 @@ foreach inst [[block] getInsts] {
 }
 
 # REPAIR
+# The trunks hold wires and no guides since the trunk route, and the global router loads no
+# route unless every net has guides, so the trunks take back the global route's guides for
+# this session. The nets that keep their wires lose their guides again below.
+source flow/eco_routing.tcl
+set grt_db [odb::dbDatabase_create]
+odb::read_db $grt_db $build_dir/5_1_grt.odb
+set grt_block [[$grt_db getChip] getBlock]
+set trunks [lindex [clock_network] 0]
+set trunk_ids [dict create]
+set trunks_guided 0
+foreach net $trunks {
+  dict set trunk_ids [$net getId] 1
+  if {[llength [$net getGuides]]} continue
+  set grt_net [$grt_block findNet [$net getName]]
+  if {$grt_net eq "NULL" || ![llength [$grt_net getGuides]]} { error "trunk [$net getName] has no guide in 5_1_grt.odb" }
+  guides_restore $net [guide_list $grt_net]
+  incr trunks_guided
+}
+odb::dbDatabase_destroy $grt_db
+puts $report "trunks given the global route's guides for the incremental global route: $trunks_guided"
+if {![grt::have_routes]} { error "the global router loads no route from 5_2_route.odb" }
+# Each trunk's pins, to prove below that the ECO left every trunk as it was routed.
+proc trunk_pins {} {
+  global trunks
+  set pins {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$net getName] [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return [lsort $pins]
+}
+set trunk_pins_before [trunk_pins]
 remove_fillers
 global_route -start_incremental
 
 # CLOCK LEAVES
-# Leaves over the clock pin slew limit are cut, and late leaf drivers sized up
-# (flow/eco_clock.tcl). This comes first, since it moves the clock arrivals that the repairs
-# below time against.
+# Leaves over the clock pin slew limit and late leaf drivers (flow/eco_clock.tcl), with the
+# trunks held: an over-slew leaf hands pins to its siblings, and a late leaf driver is sized up
+# only in place on the same input pin. This comes first, since it moves the clock arrivals that
+# the repairs below time against.
 source flow/eco_clock.tcl
-foreach line [eco_clock_run] { puts $report "clock leaves: $line" }
+foreach line [eco_clock_run 1] { puts $report "clock leaves: $line" }
 puts $report [slack_line "after the clock leaves"]
 
 # The flow holds test_mode at 0, so no stage buffered its net to the clock gates' SE pins
@@ -69,6 +107,11 @@ foreach inst [[block] getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+# A leaf driver sized up in place keeps it, since its trunk's wire lands on its pin.
+foreach inst $eco_clock_pinned {
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 pad_wide_cells
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -89,6 +132,27 @@ foreach inst [[block] getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getId] $net }
   }
 }
+# The trunks keep their wires: a trunk pin may only be on a leaf driver sized up in place.
+set pinned_names [lmap inst $eco_clock_pinned { $inst getName }]
+set trunk_pins_after [trunk_pins]
+set changed_trunk_pins {}
+foreach pin $trunk_pins_before {
+  if {$pin ni $trunk_pins_after} { lappend changed_trunk_pins $pin }
+}
+foreach pin $trunk_pins_after {
+  if {$pin ni $trunk_pins_before} { lappend changed_trunk_pins $pin }
+}
+foreach pin $changed_trunk_pins {
+  if {[lindex $pin 1] ni $pinned_names} {
+    close $report
+    error "the ECO changed a trunk pin: $pin"
+  }
+}
+foreach id [dict keys $touched] {
+  if {[dict exists $trunk_ids $id]} { dict unset touched $id }
+}
+# The leaf nets whose clock pins moved to another leaf driver are routed again as well.
+foreach net $eco_clock_nets { dict set touched [$net getId] $net }
 set cleared 0
 dict for {id net} $touched {
   set wire [$net getWire]
@@ -103,6 +167,11 @@ foreach name [dict keys $before] {
 }
 puts $report "cells new, resized or moved: $changed_cells; removed: $removed; nets routed again: [dict size $touched] ($cleared had wires)"
 global_route -end_incremental
+# A trunk on a leaf driver sized up in place came out of the repair without its wire (on the
+# first held-trunk ECO, the trunk of the one ICGx4 sized to ICGx5); its pins are those of the
+# routed database (checked above), so it takes that wire back, compared shape by shape.
+puts $report "trunks without a wire after the repair, taken back from 5_2_route.odb: [restore_trunk_wires $build_dir/5_2_route.odb]"
+flush $report
 
 # The detailed router routes every net that has a guide and keeps the wires of nets without
 # one. Only the nets routed again keep their guides, so that the router takes up those alone.
@@ -139,16 +208,30 @@ write_db $build_dir/5_3_eco_placed.odb
 # routes its markers' nets afresh. The router can stop on a pin without an access point
 # (DRT-1231) on a net that kept its wire next to a changed cell: that net loses its wire, gets
 # its guides back, and the route runs again, at most six times. An error that names no net
-# stops the stage.
+# stops the stage, and so does one that names a trunk. The trunks are held for each route as
+# special wires and take their wires back from the routed database after it
+# (flow/trunk_hold.tcl); the stored pin access catalog is cleared before each route
+# (flow/pin_access.tcl).
 set route_rounds 0
-while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 \
-                      -output_drc $build_dir/reports/5_3_eco_drc.rpt]] ne ""} {
+while 1 {
+  clear_pin_access
+  hold_trunks 1
+  set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 \
+                 -output_drc $build_dir/reports/5_3_eco_drc.rpt]
+  hold_trunks 0 $build_dir/5_2_route.odb
+  if {$message eq ""} break
   incr route_rounds
   puts $report "detailed route stopped: $message"
   set nets [nets_in_message $message]
   if {$route_rounds > 6 || [llength $nets] == 0} {
     close $report
     error "ECO detailed route failed: $message"
+  }
+  foreach net $nets {
+    if {[dict exists $trunk_ids [$net getId]]} {
+      close $report
+      error "ECO detailed route stopped on a trunk: $message"
+    }
   }
   reroute_nets $nets
   puts $report "  [llength $nets] nets named in it lose their wires: [lmap net $nets { $net getName }]"

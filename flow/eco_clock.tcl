@@ -11,6 +11,22 @@
 # - A leaf driver with a pin later than eco_latency_limit at SS gets the next drive strength
 #   of its kind, once.
 # Both work on leaf drivers only: the trunks keep their buffers and their wires.
+#
+# Once the trunks are routed ahead of the signal nets, both change a trunk: a copy adds a pin to
+# it, and a larger size can move or reshape its input pin, and no ECO stage can route a trunk
+# again on the routed level (its trunk stage's M3 to M5 blockages lie on every routed signal
+# wire there: 734,368 markers half-way through its first pass; runs, Clock trunks routed ahead
+# of the signal nets). So with held trunks (eco_clock_run 1) the step changes leaf nets only:
+# - A leaf over the slew limit hands its farthest clock pins to the nearest other leaf drivers of
+#   the same kind (for a clock gate, gates whose enable and test enable come from the same nets
+#   through buffers: the copies of the same gate; for a leaf buffer, any leaf buffer), each of
+#   which takes at most eco_share_limit pins, only while it drives fewer than the leaf does, and
+#   only if its own pins are under four fifths of the limit; the registers keep their stage
+#   count.
+# - A late leaf driver is sized up only where the larger master's clock input has the very same
+#   pin shapes, the instance is not mirrored left to right, and the larger cell overlaps no other
+#   cell where it stands; it then keeps its place (eco_clock_pinned), so the trunk's wire still
+#   lands on its pin. Any other late leaf is listed and left as it is.
 
 set eco_leaf_slew_limit 66e-12                  ;# SS clock pin slew that splits a leaf, in s
 set eco_latency_limit 340.0                     ;# SS late arrival that sizes a leaf driver up, in ps
@@ -135,16 +151,161 @@ proc eco_leaf_split {driver net index} {
   return $name
 }
 
+# HELD TRUNKS
+# The clock input of a leaf driver: CLK of a clock gate, A of a buffer.
+proc eco_clock_input {master} {
+  return [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]
+}
+
+proc eco_pin_rects {master pin} {
+  set rects {}
+  foreach mpin [[$master findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $rects]
+}
+
+# A net traced back through buffers to the net that feeds them: the flow buffers a clock gate's
+# enable and test enable nets, so copies of one gate reach them through other buffers.
+proc eco_root_net {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return $net }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} { return $net }
+    set net $input
+  }
+  error "clock ECO: buffer chain from [$net getName] longer than 16"
+}
+
+# The far pins of an over-slew leaf go to the nearest sibling leaf drivers (see above), until
+# the leaf drives two thirds of its pins. A sibling takes at most eco_share_limit pins, and only
+# if its own pins see less than four fifths of the slew limit.
+set eco_share_limit 4
+proc eco_leaf_share {driver net leaves slew} {
+  global eco_clock_nets eco_share_limit eco_leaf_slew_limit
+  set master [$driver getMaster]
+  set input [eco_clock_input $master]
+  set family [expr {[string match ICG* [$master getName]] ? "ICG" : "BUF"}]
+  # The driver's other inputs (enable, test enable), by net.
+  set others {}
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $input} continue
+    lappend others [[$iterm getMTerm] getName] [eco_root_net [$iterm getNet]]
+  }
+  set siblings {}
+  dict for {key entry} $leaves {
+    lassign $entry other other_net other_slew
+    if {$other eq $driver || ![string match $family* [[$other getMaster] getName]]} continue
+    if {$other_slew >= 0.8 * $eco_leaf_slew_limit} continue
+    set same 1
+    foreach {pin pin_net} $others {
+      set iterm [$other findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [eco_root_net [$iterm getNet]] ne $pin_net} { set same 0; break }
+    }
+    if {$same} { lappend siblings [list $other $other_net] }
+  }
+  lassign [$driver getLocation] dx dy
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [eco_iterm_center $iterm] x y
+    lappend sinks [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+  }
+  set count [llength $sinks]
+  set keep [expr {($count * 2 + 2) / 3}]
+  set moved 0
+  set takers {}
+  foreach sink [lsort -integer -decreasing -index 3 $sinks] {
+    if {$count - $moved <= $keep} break
+    lassign $sink iterm x y
+    set best ""
+    foreach sibling $siblings {
+      lassign $sibling other other_net
+      set load [expr {[$other_net getITermCount] - 1}]
+      if {$load + 1 >= $count - $moved} continue
+      if {[dict exists $takers [$other getName]] && [dict get $takers [$other getName]] >= $eco_share_limit} continue
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $other_net] }
+    }
+    if {$best eq ""} break
+    if {$net ni $eco_clock_nets} { lappend eco_clock_nets $net }
+    lassign $best distance other other_net
+    $iterm disconnect
+    $iterm connect $other_net
+    dict incr takers [$other getName]
+    if {$other_net ni $eco_clock_nets} { lappend eco_clock_nets $other_net }
+    incr moved
+  }
+  return [format "%s (%s) %.1f ps slew at SS, %d pins: %d moved to %s" [$driver getName] [$master getName] \
+    [expr {$slew * 1e12}] $count $moved [expr {$moved ? [join [lmap {k v} $takers { list $k $v }] {, }] : "no sibling (none with fewer pins)"}]]
+}
+
+# A late leaf driver sized up where it stands, when the larger master's clock input has the same
+# pin shapes and the larger cell overlaps no other cell; the instance is then pinned.
+proc eco_upsize_in_place {driver latest} {
+  global eco_leaf_upsize eco_clock_pinned
+  set master [$driver getMaster]
+  set name [$driver getName]
+  if {![dict exists $eco_leaf_upsize [$master getName]]} {
+    return [format "%s (%s) %.1f ps at SS, no larger size" $name [$master getName] $latest]
+  }
+  set bigger_name [dict get $eco_leaf_upsize [$master getName]]
+  set bigger [[ord::get_db] findMaster $bigger_name]
+  set input [eco_clock_input $master]
+  if {[eco_pin_rects $master $input] ne [eco_pin_rects $bigger $input]} {
+    return [format "%s (%s) %.1f ps at SS, not sized: %s has other %s pin shapes" $name [$master getName] $latest $bigger_name $input]
+  }
+  if {[$driver getOrient] ni {R0 MX}} {
+    return [format "%s (%s) %.1f ps at SS, not sized: mirrored left to right (%s)" $name [$master getName] $latest [$driver getOrient]]
+  }
+  set box [$driver getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [expr {$x1 + [$bigger getWidth]}]
+  set y2 [$box yMax]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst eq $driver} continue
+    set other [$inst getBBox]
+    if {[$other xMin] < $x2 && [$other xMax] > $x1 && [$other yMin] < $y2 && [$other yMax] > $y1} {
+      return [format "%s (%s) %.1f ps at SS, not sized: %s would overlap %s" $name [$master getName] $latest $bigger_name [$inst getName]]
+    }
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells $bigger_name] 0]
+  if {[lindex [$driver getLocation] 0] != $x1 || [[$driver getMaster] getName] ne $bigger_name} {
+    error "clock ECO: $name did not keep its place when sized up"
+  }
+  lappend eco_clock_pinned $driver
+  return [format "%s %.1f ps at SS, %s to %s in place" $name $latest [$master getName] $bigger_name]
+}
+
 # One pass: each leaf over the slew limit is cut, and each late leaf driver is sized up by one
 # step. A second step was tried on the routed level of the leaf driver tree and made the latest
 # pin later: the larger inputs of every leaf driver on one trunk net load that net, and the
 # whole branch arrives later.
-proc eco_clock_run {} {
-  global eco_leaf_slew_limit eco_latency_limit eco_leaf_upsize
+proc eco_clock_run {{held 0}} {
+  global eco_leaf_slew_limit eco_latency_limit eco_leaf_upsize eco_clock_pinned eco_clock_nets
   set lines {}
   set copies 0
-  dict for {name entry} [eco_clock_leaves] {
+  set eco_clock_pinned {}
+  set eco_clock_nets {}
+  set leaves [eco_clock_leaves]
+  dict for {name entry} $leaves {
     lassign $entry driver net slew latest
+    if {$held} {
+      if {$slew > $eco_leaf_slew_limit} {
+        lappend lines [eco_leaf_share $driver $net $leaves $slew]
+        continue
+      }
+      if {$latest > $eco_latency_limit} { lappend lines [eco_upsize_in_place $driver $latest] }
+      continue
+    }
     if {$slew > $eco_leaf_slew_limit} {
       set copy [eco_leaf_split $driver $net [incr copies]]
       if {$copy ne ""} {

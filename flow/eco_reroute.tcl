@@ -1,5 +1,8 @@
 source flow/common.tcl
 source flow/eco_routing.tcl
+source scripts/report_common.tcl
+source flow/pin_access.tcl
+source flow/trunk_hold.tcl
 read_db $build_dir/5_3_eco.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 
@@ -13,7 +16,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 # ECO's route held its count from its fifth pass on, so a round stops after eight passes and
 # the next one takes up its markers' nets afresh. Each round saves its database, unfilled, so
 # that a run cut off in a later round keeps what the earlier ones routed; a round that leaves
-# as many markers as the one before ends the stage.
+# as many markers as the one before ends the stage. The trunks are held for each route as
+# special wires and take their wires back from the ECO's database after it
+# (flow/trunk_hold.tcl); a marker on a trunk takes up only its other net, and the trunks named
+# are listed.
 set guide_db [odb::dbDatabase_create]
 odb::read_db $guide_db $build_dir/5_2_route.odb
 set guide_block [[$guide_db getChip] getBlock]
@@ -47,6 +53,22 @@ proc take_up_nets {nets} {
   return $from_main
 }
 
+set trunk_ids [dict create]
+foreach net [lindex [clock_network] 0] { dict set trunk_ids [$net getId] 1 }
+proc without_trunks {nets} {
+  global trunk_ids report
+  set kept {}
+  foreach net $nets {
+    if {[dict exists $trunk_ids [$net getId]]} {
+      puts $report "trunk [$net getName] named by a marker: held, not taken up"
+    } else {
+      lappend kept $net
+    }
+  }
+  return $kept
+}
+set nets [without_trunks $nets]
+
 remove_fillers
 set saved_guides [dict create]
 set round 0
@@ -68,8 +90,13 @@ while {$markers && $round < 3} {
   # A pin without an access point (DRT-1231) stops the router: the nets named in its output
   # are taken up as well, and the round's route runs again, at most three times.
   set tries 0
-  while {[set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 -output_drc $drc_file]] ne ""} {
-    set stopped [nets_in_message $message]
+  while 1 {
+    clear_pin_access
+    hold_trunks 1
+    set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 -output_drc $drc_file]
+    hold_trunks 0 $build_dir/5_3_eco.odb
+    if {$message eq ""} break
+    set stopped [without_trunks [nets_in_message $message]]
     if {[incr tries] > 3 || ![llength $stopped]} {
       close $report
       error "ECO reroute failed: $message"
@@ -78,6 +105,7 @@ while {$markers && $round < 3} {
     take_up_nets $stopped
   }
   lassign [drc_report_nets $drc_file] markers nets unnamed
+  set nets [without_trunks $nets]
   puts $report "round $round: $markers markers left, [llength $nets] nets named, $unnamed markers that name no net"
   puts "round $round: $markers markers left"
   write_db $build_dir/5_4_eco_reroute_round_$round.odb

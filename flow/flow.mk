@@ -132,10 +132,8 @@ $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_global.tcl,5_1_grt)
 
-# The clock trunks routed ahead of the signal nets (flow/trunk_routing.tcl), as a trial outside
-# the route chain: the detailed route around the held trunks has not yet given a level that
-# passes sign-off's routing, DRC and LVS checks (runs, Clock trunks routed ahead of the signal
-# nets), so it still reads the global route's.
+# The clock trunks are routed ahead of the signal nets (flow/trunk_routing.tcl). Every later
+# detailed route holds their wires as special wires (flow/trunk_hold.tcl).
 .PHONY: trunk-route
 trunk-route: $(BUILD_DIR)/5_2_trunk.odb
 TRUNK_SCRIPTS := $(FLOW_DIR)/pin_access.tcl $(FLOW_DIR)/trunk_routing.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_tops.tcl \
@@ -146,8 +144,9 @@ $(BUILD_DIR)/5_2_trunk.odb: $(BUILD_DIR)/trunk.inputs
 	export TRUNK_PART=stubs; $(call STAGE,$(FLOW_DIR)/trunk_route.tcl,5_2_trunk_stubs,$(ROUTE_THREADS))
 	export TRUNK_PART=tops; $(call STAGE,$(FLOW_DIR)/trunk_route.tcl,5_2_trunk_tops,$(ROUTE_THREADS))
 
-$(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_1_grt.odb FORCE
-	$(call stamp_inputs,$< $(FLOW_DIR)/route_detail.tcl $(COMMON))
+HOLD_SCRIPTS := $(FLOW_DIR)/trunk_hold.tcl $(FLOW_DIR)/pin_access.tcl $(FLOW_ROOT)/scripts/report_common.tcl
+$(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/5_2_trunk.odb FORCE
+	$(call stamp_inputs,$< $(FLOW_DIR)/route_detail.tcl $(HOLD_SCRIPTS) $(COMMON))
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.inputs
 	$(call STAGE,$(FLOW_DIR)/route_detail.tcl,5_2_route,$(ROUTE_THREADS))
 
@@ -161,12 +160,12 @@ $(BUILD_DIR)/5_3_eco_routed.spef: $(BUILD_DIR)/eco_extract.inputs
 	$(call STAGE,$(FLOW_DIR)/eco_extract.tcl,5_3_eco_extract)
 
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_3_eco_routed.spef FORCE
-	$(call stamp_inputs,$< $(BUILD_DIR)/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/eco_routing.tcl $(COMMON) $(FLOW_SDC))
+	$(call stamp_inputs,$< $(BUILD_DIR)/5_3_eco_routed.spef $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/eco_routing.tcl $(HOLD_SCRIPTS) $(COMMON) $(FLOW_SDC))
 $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/reports/5_3_eco_drc.rpt &: $(BUILD_DIR)/eco.inputs
 	$(call STAGE,$(FLOW_DIR)/eco.tcl,5_3_eco,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/eco_reroute.inputs: $(BUILD_DIR)/5_3_eco.odb FORCE
-	$(call stamp_inputs,$< $(BUILD_DIR)/reports/5_3_eco_drc.rpt $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/eco_reroute.tcl $(FLOW_DIR)/eco_routing.tcl $(COMMON))
+	$(call stamp_inputs,$< $(BUILD_DIR)/reports/5_3_eco_drc.rpt $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/eco_reroute.tcl $(FLOW_DIR)/eco_routing.tcl $(HOLD_SCRIPTS) $(COMMON))
 $(BUILD_DIR)/5_4_eco_reroute.odb: $(BUILD_DIR)/eco_reroute.inputs
 	$(call STAGE,$(FLOW_DIR)/eco_reroute.tcl,5_4_eco_reroute,$(ROUTE_THREADS))
 
