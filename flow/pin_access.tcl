@@ -1,12 +1,13 @@
 # PIN ACCESS CATALOG
-# Sourced by the trunk route stage (flow/trunk_routing.tcl). The global route already stores a
+# Sourced by the trunk route stage (flow/trunk_routing.tcl) and by every detailed route that
+# holds the trunks (flow/trunk_hold.tcl). The global route already stores a
 # pin access catalog in the database, and each detailed route writes its own back. With the
 # trunks held as special nets, a detailed route on the trunk stage's database reached 0 markers
 # and then crashed while writing its access points back (signal 11 in dbITerm::setAccessPoint);
 # why was not traced. With the catalog cleared before the route, the next route around the held
 # trunks wrote its database (runs, Clock trunks routed ahead of the signal nets). Each of the
-# trunk stage's two sessions clears the stored catalog right after reading its database, so
-# that the router computes the access of every instance again, as on a freshly placed
+# trunk stage's two sessions clears the stored catalog right after reading its database, and
+# each later stage before each detailed route, so that the router computes the access of every instance again, as on a freshly placed
 # database. No shape changes. A catalog left after the clear stops the stage.
 proc clear_pin_access {} {
   set block [ord::get_db_block]

@@ -30,11 +30,8 @@
 #      route of a session, so the tops are routed in a session of their own.
 #   4. Merge. The pins go back to the trunk, whose wire becomes its stubs, its pads, a via up
 #      to each M7 port and its top. The stub nets, the top nets and the ports are removed.
-# The trunks then hold wires and no guides. A detailed route around them took up parts of three
-# trunks. With the trunks made special nets and the pin access catalog cleared, it wrote its
-# database, but with signal wires short of the trunks' spacing and 10 shorts at sign-off (runs,
-# Clock trunks routed ahead of the signal nets), so the route chain does not read this stage's
-# database yet.
+# The trunks then hold wires and no guides. Every later detailed route holds them as special
+# wires, fenced on M6 and M7 (flow/trunk_hold.tcl).
 source scripts/report_common.tcl
 source flow/eco_routing.tcl
 source flow/pin_access.tcl
