@@ -76,6 +76,18 @@ global_route -start_incremental
 # the repairs below time against.
 source flow/eco_clock.tcl
 foreach line [eco_clock_run 1] { puts $report "clock leaves: $line" }
+# A clock pin moved to another leaf driver has no parasitics on its new leaf net in this
+# session, so the repair below times it without the wire to it. On the first held-trunk ECO,
+# two shift paths into such a pin, repaired to +8 ps here, missed hold by 2.5 ps at sign-off
+# (capture at g_stream[3].u_write_buffer/g_entry[5].data[106], moved to a copy). Each moved
+# pin therefore gets eco_moved_hold_margin ps of hold uncertainty more than the constraints'
+# for this session's repair only.
+set eco_moved_hold_margin 15
+set hold_uncertainty 10                         ;# ps, the functional constraints' hold uncertainty
+foreach iterm $eco_moved_pins {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_moved_hold_margin}] [[sta::find_instance [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName]]
+}
+puts $report "clock pins moved to another leaf driver, with $eco_moved_hold_margin ps more hold uncertainty: [llength $eco_moved_pins]"
 puts $report [slack_line "after the clock leaves"]
 
 # The flow holds test_mode at 0, so no stage buffered its net to the clock gates' SE pins

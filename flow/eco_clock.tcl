@@ -188,7 +188,7 @@ proc eco_root_net {net} {
 # if its own pins see less than four fifths of the slew limit.
 set eco_share_limit 4
 proc eco_leaf_share {driver net leaves slew} {
-  global eco_clock_nets eco_share_limit eco_leaf_slew_limit
+  global eco_clock_nets eco_share_limit eco_leaf_slew_limit eco_moved_pins
   set master [$driver getMaster]
   set input [eco_clock_input $master]
   set family [expr {[string match ICG* [$master getName]] ? "ICG" : "BUF"}]
@@ -239,6 +239,7 @@ proc eco_leaf_share {driver net leaves slew} {
     lassign $best distance other other_net
     $iterm disconnect
     $iterm connect $other_net
+    lappend eco_moved_pins $iterm
     dict incr takers [$other getName]
     if {$other_net ni $eco_clock_nets} { lappend eco_clock_nets $other_net }
     incr moved
@@ -290,11 +291,12 @@ proc eco_upsize_in_place {driver latest} {
 # pin later: the larger inputs of every leaf driver on one trunk net load that net, and the
 # whole branch arrives later.
 proc eco_clock_run {{held 0}} {
-  global eco_leaf_slew_limit eco_latency_limit eco_leaf_upsize eco_clock_pinned eco_clock_nets
+  global eco_leaf_slew_limit eco_latency_limit eco_leaf_upsize eco_clock_pinned eco_clock_nets eco_moved_pins
   set lines {}
   set copies 0
   set eco_clock_pinned {}
   set eco_clock_nets {}
+  set eco_moved_pins {}
   set leaves [eco_clock_leaves]
   dict for {name entry} $leaves {
     lassign $entry driver net slew latest

@@ -3,6 +3,7 @@ source flow/eco_routing.tcl
 source scripts/report_common.tcl
 source flow/pin_access.tcl
 source flow/trunk_hold.tcl
+source flow/trunk_corner.tcl
 read_db $build_dir/5_3_eco.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 
@@ -19,7 +20,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 # as many markers as the one before ends the stage. The trunks are held for each route as
 # special wires and take their wires back from the ECO's database after it
 # (flow/trunk_hold.tcl); a marker on a trunk takes up only its other net, and the trunks named
-# are listed.
+# are listed. A signal net closer to a trunk than the kit's corner-to-corner spacing on M2 to
+# M5 (flow/trunk_corner.tcl), which the router does not check against the held trunks, is
+# taken up as if a marker named it.
 set guide_db [odb::dbDatabase_create]
 odb::read_db $guide_db $build_dir/5_2_route.odb
 set guide_block [[$guide_db getChip] getBlock]
@@ -68,12 +71,29 @@ proc without_trunks {nets} {
   return $kept
 }
 set nets [without_trunks $nets]
+# Adds the nets of the corner list to the given nets; returns the corner count.
+proc add_corner_nets {var} {
+  global report
+  upvar $var nets
+  set corners [trunk_corner_nets]
+  set ids [dict create]
+  foreach net $nets { dict set ids [$net getId] 1 }
+  foreach entry $corners {
+    lassign $entry net layer distance
+    puts $report [format "corner to a trunk: %s on %s, %.1f nm" [$net getName] $layer $distance]
+    if {![dict exists $ids [$net getId]]} { lappend nets $net }
+  }
+  return [llength $corners]
+}
+set corners [add_corner_nets nets]
+puts $report "signal nets at a corner closer than the corner spacing to a trunk: $corners"
+puts "signal nets at a corner closer than the corner spacing to a trunk: $corners"
 
 remove_fillers
 set saved_guides [dict create]
 set round 0
-set last_markers $markers
-while {$markers && $round < 3} {
+set last_markers [expr {$markers + $corners}]
+while {($markers || $corners) && $round < 3} {
   incr round
   if {$unnamed} { puts $report "round $round: $unnamed markers name no net and are left to the router" }
   set chosen [dict create]
@@ -106,17 +126,18 @@ while {$markers && $round < 3} {
   }
   lassign [drc_report_nets $drc_file] markers nets unnamed
   set nets [without_trunks $nets]
-  puts $report "round $round: $markers markers left, [llength $nets] nets named, $unnamed markers that name no net"
-  puts "round $round: $markers markers left"
+  set corners [add_corner_nets nets]
+  puts $report "round $round: $markers markers left, [llength $nets] nets named, $unnamed markers that name no net, $corners nets at a corner of a trunk"
+  puts "round $round: $markers markers left, $corners nets at a corner of a trunk"
   write_db $build_dir/5_4_eco_reroute_round_$round.odb
   flush $report
-  if {$markers >= $last_markers} {
-    puts $report "round $round: no fewer markers than the round before, no further round"
+  if {$markers + $corners >= $last_markers} {
+    puts $report "round $round: no fewer markers and corners than the round before, no further round"
     break
   }
-  set last_markers $markers
+  set last_markers [expr {$markers + $corners}]
 }
-puts $report "markers left: $markers"
+puts $report "markers left: $markers; nets at a corner of a trunk left: $corners"
 close $report
 
 filler_placement [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]

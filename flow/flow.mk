@@ -165,7 +165,7 @@ $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/reports/5_3_eco_drc.rpt &: $(BUILD_DIR)/ec
 	$(call STAGE,$(FLOW_DIR)/eco.tcl,5_3_eco,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/eco_reroute.inputs: $(BUILD_DIR)/5_3_eco.odb FORCE
-	$(call stamp_inputs,$< $(BUILD_DIR)/reports/5_3_eco_drc.rpt $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/eco_reroute.tcl $(FLOW_DIR)/eco_routing.tcl $(HOLD_SCRIPTS) $(COMMON))
+	$(call stamp_inputs,$< $(BUILD_DIR)/reports/5_3_eco_drc.rpt $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/eco_reroute.tcl $(FLOW_DIR)/trunk_corner.tcl $(FLOW_DIR)/eco_routing.tcl $(HOLD_SCRIPTS) $(COMMON))
 $(BUILD_DIR)/5_4_eco_reroute.odb: $(BUILD_DIR)/eco_reroute.inputs
 	$(call STAGE,$(FLOW_DIR)/eco_reroute.tcl,5_4_eco_reroute,$(ROUTE_THREADS))
 
