@@ -22,7 +22,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 # (flow/trunk_hold.tcl); a marker on a trunk takes up only its other net, and the trunks named
 # are listed. A signal net closer to a trunk than the kit's corner-to-corner spacing on M2 to
 # M5 (flow/trunk_corner.tcl), which the router does not check against the held trunks, is
-# taken up as if a marker named it.
+# taken up as if a marker named it, with a rule of twice the spacing on M2 to M5.
 set guide_db [odb::dbDatabase_create]
 odb::read_db $guide_db $build_dir/5_2_route.odb
 set guide_block [[$guide_db getChip] getBlock]
@@ -83,6 +83,7 @@ proc add_corner_nets {var} {
     puts $report [format "corner to a trunk: %s on %s, %.1f nm" [$net getName] $layer $distance]
     if {![dict exists $ids [$net getId]]} { lappend nets $net }
   }
+  trunk_corner_rule [lmap entry $corners { lindex $entry 0 }]
   return [llength $corners]
 }
 set corners [add_corner_nets nets]

@@ -7,7 +7,10 @@
 # corner-to-corner misses on M3 in its 107 sampled windows, each between the metal of a trunk's
 # via stack near a pin and a signal wire that ends diagonally 18 nm from it (runs, Clock trunks
 # routed ahead of the signal nets). So the reroute stage lists every signal net with such a
-# corner on M2 to M5 and routes it again, and lists again after.
+# corner on M2 to M5 and routes it again, and lists again after. Routed again as it was, about
+# half of them came back with such a corner (104 nets, then 54 after the first round), so each
+# listed net also takes a non-default rule of twice the minimum spacing on M2 to M5, which the
+# router keeps to every shape, corners included (trunk_corner_rule).
 
 # Corner-to-corner spacing of each layer (LEF58_CORNERSPACING of the kit's technology LEF), in
 # database units: a signal shape and a trunk shape on one layer whose projections do not
@@ -63,4 +66,23 @@ proc trunk_corner_nets {} {
     if {$worst ne ""} { lappend found $worst }
   }
   return $found
+}
+
+# Gives each net the rule of twice the minimum spacing on M2 to M5 (the default width and
+# spacing elsewhere), made once per block.
+proc trunk_corner_rule {nets} {
+  global trunk_corner_spacing
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule trunk_corner]
+  if {$rule eq "NULL"} {
+    set rule [odb::dbTechNonDefaultRule_create $block trunk_corner]
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+      $layer_rule setWidth [$layer getWidth]
+      set factor [expr {[dict exists $trunk_corner_spacing [$layer getName]] ? 2 : 1}]
+      $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
+    }
+  }
+  foreach net $nets { $net setNonDefaultRule $rule }
 }
