@@ -122,7 +122,7 @@ Clock latency
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the clock pin. The chip therefore clocks the flops on the other side of each port with an insertion delay equal to the block's mean arrival below, and the spread of each group is what remains for skew. The views' SDC states the same thing by tying the port delays to one register clock pin near the mean (``u_crossbar/g_port[4].data[11]`` for ``clk`` and ``u_ring_node/access_address[4]`` for ``ring_clk``). The Liberty models carry each tree as the minimum and maximum clock tree path of its clock pin.
 
-The table is the clock report (``make clock-report``) on the final database of the run "Timing ECO on the leaf driver tree's routed level", read with the views' SS SPEF and the late derate on clock cells and wires. It is the one place in these notes for insertion delay.
+The table is the clock report (``make clock-report``) on the final database of the run "Clock trunks routed ahead of the signal nets" (its section "Trunks held as special wires"), read with the views' SS SPEF and the late derate on clock cells and wires. It is the one place in these notes for insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -136,45 +136,45 @@ The table is the clock report (``make clock-report``) on the final database of t
    * - ``clk``, mean of every register and SRAM clock pin
      - \-
      - 20,516
-     - 309.5
-     - 230.7
+     - 300.5
+     - 222.0
    * - ``clk``, every register and SRAM clock pin
      - \-
      - 20,516
-     - 257.8 to 348.3
-     - 189.6 to 273.7
+     - 253.0 to 348.7
+     - 184.8 to 272.4
    * - ingress inputs
      - 836
      - 2,500
-     - 297.5 to 334.1
-     - 220.7 to 253.5
+     - 287.8 to 318.1
+     - 211.1 to 236.9
    * - ``ingressK_ready``
      - 4
      - 5
-     - 285.8 to 314.7
-     - 213.9 to 237.7
+     - 281.9 to 300.8
+     - 209.1 to 224.4
    * - slice requests and link up
      - 3,504
      - 3,490
-     - 283.7 to 335.4
-     - 213.5 to 254.9
+     - 281.9 to 322.2
+     - 210.0 to 243.8
    * - acknowledgments and credits
      - 160
      - 160
-     - 262.6 to 333.7
-     - 193.2 to 258.8
+     - 258.9 to 327.1
+     - 189.4 to 252.4
    * - ``ring_in_*``
      - 17
      - 80
-     - 68.1 to 70.3
-     - 44.1 to 46.6
+     - 69.9 to 72.0
+     - 45.7 to 47.9
    * - ``ring_out_*``
      - 17
      - 17
-     - 68.2 to 70.3
-     - 44.2 to 46.6
+     - 70.3 to 71.5
+     - 46.1 to 47.3
 
-The latest ``clk`` pin misses the insertion limit of the Yacuiba-IOU specification, Clocks, by 2.0 ps, and every port group stays within its window around the mean (46.9 ps at most at SS).
+The latest ``clk`` pin is within the insertion limit of the Yacuiba-IOU specification, Clocks, by 1.3 ps, and every port group stays within its window around the mean (41.6 ps at most at SS).
 
 Resets and bring-up
 -------------------

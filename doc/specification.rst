@@ -309,7 +309,7 @@ ICGx5 copy and its cluster of 21 pins       40.9         308.1
 An H-tree stage drives six to eight loads over 55 to 80 um of M6 or M7 behind a BUFx24, which takes 54 to 63 ps at SS. The leaf cluster's size comes from the clock pin slew: with 24 pins within 25 um on an ICGx4 the slowest pin saw 62 ps at SS, so clusters of more than 12 pins take the larger driver. On the same database the clock pins' slew at TT is at most 38.4 ps.
 
 - Insertion delay is at most 350 ps at SS on the extracted wires, SRAM clock pins included, to balance with the transaction layer and the fabric stops. At the clock tree stage we aim at 320 ps, keeping 30 ps for extraction, at a register skew of at most 80 ps at SS and at a clock pin slew of at most 50 ps at TT, against sign-off's 60 ps.
-- The timing ECO reads the extracted wires at SS. It cuts a leaf whose slowest clock pin is over 66 ps at SS (about 56 ps at TT) in two, with a copy of its driver on the same inputs, and sizes up by one step a leaf driver with a pin later than 340 ps; a larger step loads the trunk net above the leaf drivers and makes the branch later. The stage count stays the same (runs, Timing ECO on the leaf driver tree's routed level).
+- The timing ECO reads the extracted wires at SS, and changes no trunk, since the trunks are routed ahead of the signal nets and no stage routes one again on the routed level. A leaf whose slowest clock pin is over 66 ps at SS (about 56 ps at TT) hands its farthest pins, at most four to each, to the nearest copies of the same clock gate that drive fewer pins, until it drives two thirds of its pins; a leaf driver with a pin later than 340 ps is sized up by one step only in place, where the larger master has the same clock input pin shapes and room. A larger step loads the trunk net above the leaf drivers and makes the branch later. The stage count stays the same (runs, Clock trunks routed ahead of the signal nets).
 - A copy of a clock gate is clocked one leaf stage before its registers, and before the registers that compute its enable by up to that stage plus the skew, about 50 to 90 ps at SS. Its enable must also meet the gate's own setup time (45 ps for ICGx4 at SS), so an enable path has about 100 to 150 ps less than a path into a D pin. Timing repair sees these paths as usual.
 - In ``shift`` mode ``test_mode`` opens every copy, and the shift paths see the same tree as ``func``. A shift path between registers on different leaf drivers can see the skew between them, and hold repair covers it, since the flow's constraints leave ``scan_en`` free. No chain crosses a clock.
 - Port registers lie within 5% of the period (58.8 ps) of the mean clock arrival at every corner, since the ports are timed from that mean. The clock tree stage gives early leaves of port registers a delay buffer of their own, which adds a stage to those leaves only.
@@ -408,7 +408,7 @@ The product's rules are applied by script over the installed kit. They only tigh
 - One site (0.054 um) of padding on each side of each standard cell with five or more signal pins, applied before each legalization. Only filler may stand in it. SDFHx1 has five signal pins, which pads all scan flops.
 - Every fourth M6 and M7 track (index 0 mod 4 on the track grid, counted from the die origin) is reserved for chip feedthroughs. It is blocked over the whole die, macros included, before global routing, and no shape may sit on it.
 - Clock trunks run on M6 and M7 only, at double spacing, down to the last buffer level.
-- A trunk route ahead of the signal nets is a trial outside the flow's route chain (``make trunk-route``): each trunk pin gets a landing pad on M6 within 1 um of the pin, on a track midway between two reserved M6 tracks and under one midway between two reserved M7 tracks; a stub from the pin to its pad is routed with M3 to M5 blocked outside the pins' windows, and each trunk's pads are then joined on M6 and M7 with M3 to M5 blocked elsewhere. On the globally routed level of the leaf driver tree it left no trunk shape off M6 and M7, and the route around the held trunks wrote a level whose rule report passed, but whose signal wires keep too little spacing to the trunks (sign-off's routing, DRC and LVS checks failed on it; runs, Clock trunks routed ahead of the signal nets), so the flow's detailed route still reads the global route's database and lays the trunks below M6 in places.
+- The trunks are routed ahead of the signal nets, by the flow's trunk stage: each trunk pin gets a landing pad on M6 within 1 um of the pin, on a track midway between two reserved M6 tracks and under one midway between two reserved M7 tracks; a stub from the pin to its pad is routed with M3 to M5 blocked outside the pins' windows, and each trunk's pads are then joined on M6 and M7 with M3 to M5 blocked elsewhere. Every later detailed route holds the trunks as special wires, which the router keeps and keeps its spacing to, with each M6 and M7 trunk shape fenced by an obstruction one spacing wider on every side for the time of the route, so that signal wires stay at double spacing; the trunks take their wires back after each route (runs, Clock trunks routed ahead of the signal nets).
 - Signals use M1 to M7. Power straps are on M8 and M9, rails on M1 and M2, and the via stacks between them stay off the reserved tracks.
 - LVT is the main flavour. SLVT is at most 28% of instances, and RVT may be used for leakage. The W = 6 netlist of the first synthesis has 23% SLVT.
 - Static IR drop is at most 3% on each rail, with each SRAM macro taken at 2 mW as if accessed every cycle.
@@ -560,7 +560,7 @@ Open points
 
 - The saturated read release rate is exactly the required 0.5 per stream, with no margin. The sign-off bench run of the routed level's full sign-off measured 0.500 for the slowest stream, and an earlier one 0.498. Over seeds 1 to 8 the slowest stream gave 0.500 on five seeds and 0.498 on three, where a single cycle lost to a port collision in the window shows.
 - The first placement missed setup by 43.8 ps at SS with ideal clocks, in a loop between the ingress pin slots and the token stage's ready. Timing repair after the clock tree closed it by sizing (+1.8 ps with placement parasitics), so the RTL was not changed.
-- Insertion delay is 555.6 ps at SS on the routed level of the current RTL with its extracted wires (499.2 ps on the first clock tree database with placement parasitics), against 350 ps. The gated subtrees below the clock gates and the delay buffers that balanced the rest against them set it (runs, Clock tree; Detailed route and sign-off of the changed RTL). With the gates moved two levels up the tree and no delay buffers, the routed level reads 419.1 ps at SS on its extracted wires (mean 350.7 ps), still over the limit (runs, Clock gates higher in the tree). With one leaf driver per cluster of clock pins (see Clocks), the routed level reads 352.0 ps at SS on its extracted wires (mean 308.5 ps), 2.0 ps over the limit, against 308.6 ps at the clock tree stage (runs, Clock leaf drivers). Most of the rise is the trunk wires that the detailed route laid on M2 to M5. The timing ECO sizes up the leaf drivers under the latest branches by one step, and the final database reads 348.3 ps (mean 309.5 ps), within the limit (runs, Timing ECO on the leaf driver tree's routed level).
+- Insertion delay is 555.6 ps at SS on the routed level of the current RTL with its extracted wires (499.2 ps on the first clock tree database with placement parasitics), against 350 ps. The gated subtrees below the clock gates and the delay buffers that balanced the rest against them set it (runs, Clock tree; Detailed route and sign-off of the changed RTL). With the gates moved two levels up the tree and no delay buffers, the routed level reads 419.1 ps at SS on its extracted wires (mean 350.7 ps), still over the limit (runs, Clock gates higher in the tree). With one leaf driver per cluster of clock pins (see Clocks), the routed level reads 352.0 ps at SS on its extracted wires (mean 308.5 ps), 2.0 ps over the limit, against 308.6 ps at the clock tree stage (runs, Clock leaf drivers). Most of the rise is the trunk wires that the detailed route laid on M2 to M5. The timing ECO sizes up the leaf drivers under the latest branches by one step, and that final database read 348.3 ps (mean 309.5 ps), within the limit (runs, Timing ECO on the leaf driver tree's routed level). With the trunks routed ahead of the signal nets and held as special wires during each later route, the routed level reads 348.4 ps at SS on the ECO's extraction, and the final database 348.7 ps (mean 300.5 ps) on its views' SPEF (runs, Clock trunks routed ahead of the signal nets); held as special nets instead, whose wires the router did not keep its spacing to, the same trunks read 365.6 ps.
 - On the builder's balanced tree the clock gates were clocked about 200 ps before the registers that compute their enables, so their enable paths were the tightest setup paths. Repair on the global route's parasitics met setup with 0.7 ps to spare (runs, table row 7), and the release loop into the order queues' head clock gates was the worst path before it.
 - Hold was met at FF after the global route (+5.0 ps) once the scan chains were restitched along the clock tree, which cut the hold buffers from about 16,000 to 5,891 (runs, Scan restitch); the current flow, with its port balance and leaf split, puts in about 13,800. On the extracted routed layout of the current flow, whose clock tree needs 5,965 hold buffers, sign-off reads setup -21.7 ps at SS at 13 endpoints and hold -9.8 ps at FF at 11 scan shift endpoints (runs, Clock gates higher in the tree). The timing ECO repairs both on the extracted wires; on the earlier tree its route ended at 408 markers and a reroute of their nets left four, and no ECO level has been signed off yet (runs, Timing ECO on the routed level). With the leaf drivers and the global route's setup margin of 30 ps, sign-off reads setup -8.6 ps at 8 endpoints (into the operand SRAM, an estimate) and hold -5.6 ps at 75 endpoints, the worst on input ports (runs, Clock leaf drivers). The timing ECO on that level repairs to 8 ps on the extracted wires with 636 hold buffers, its reroute ends with no marker, and sign-off reads setup +11.4 ps and hold +6.7 ps on the final database (runs, Timing ECO on the leaf driver tree's routed level).
 - Gate-level simulation failed in four runs from some random and all-ones starts on the first routed level. The causes were a race in the testbench's traffic wait and the order queue's handling of a compare-and-swap beat held through a core reset, the one RTL change after freeze (runs, Fixes after the first sign-off). It now passes 24 of 24 on the synthesized and final netlists.

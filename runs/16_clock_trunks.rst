@@ -186,11 +186,75 @@ Sign-off of the held-trunk level
 
 Since this level fails routing, DRC and LVS, which the level routed before passes, the route chain was put back to that level's (the commit that follows f34c390): the detailed route reads the global route's database, and the ECO is the one signed off at commit 58600c1. The trunk stage stays as ``make trunk-route``, with the pin access clear and the ECO fix above; the held-trunk route stages, the wire copy and the split ECO are in the history (commits 20e6a94 and f34c390). The layout picture of the held-trunk level's final database is ``runs/layout_held_trunks.png``.
 
+Trunks held as special wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route chain reads the trunk stage again (commit 806fd57), and every detailed route after it (the main route, the ECO's route and each round of the ECO's reroute) holds the trunks the way the router reads the supply grid (``flow/trunk_hold.tcl``):
+
+- Each trunk becomes a special net, and its wire is laid again as special wires, box by box and via by via, taken from the wire's own decoding. The stage stops unless the special wires lay the same metal as the wire, compared shape by shape; the comparison was seen to fail once on a bad input (one box left out on ``ring_clk``). The wire itself is removed for the route.
+- The router keeps only the layer's minimum spacing to a fixed shape, not the double spacing of the trunk's rule. So each trunk shape on M6 and M7 also gets an obstruction for the time of the route, grown by one minimum spacing on every side; a signal wire at the minimum spacing from it lies at twice the spacing from the trunk. The stage stops unless the obstructions after the route are those from before it (the reserved-track blockages).
+- After the route the obstructions and special wires go, each trunk is a plain net again and takes its wire back from the database that the session read (the copy of the earlier route stages, compared shape by shape).
+- The stored pin access catalog is cleared before each detailed route, as before.
+
+On this level's own build (the trunk stage's database of the held-trunk level above, whose scripts changed since only in comments; 12 threads), the 280 trunks were held as 47,583 special wire boxes and vias with 34,661 obstructions. The detailed route went from 60,206 markers after its first pass to 16,871, 14,266, 1,696, 285, 48, 2, 1 and 0 in its ninth pass, in 32.5 minutes (22.8 GB peak), and wrote its database with the 280 trunk wires taken back. A script that reads every signal wire of the routed database found no signal shape on M6 or M7 within 64 nm (twice the spacing) of a trunk shape; on the held-trunk level above, signal wires ended 10 to 35 nm from trunk wires.
+
+The same trunk wires, with the signal wires kept at their spacing, arrive earlier. On the timing ECO's extraction of the routed level:
+
+==========================================  ==================================  ==================================
+Figure at SS                                Trunks held as special nets         Trunks held as special wires
+==========================================  ==================================  ==================================
+Setup (ECO extraction)                      +4.2 ps                             -13.4 ps
+Hold at FF (ECO extraction)                 -8.3 ps                             -5.8 ps
+Latest register clock pin                   365.6 ps                            348.4 ps
+Worst clock pin slew                        71.8 ps                             71.0 ps
+==========================================  ==================================  ==================================
+
+So the 17 ps that the held trunks lost against the router's own trunks came from the signal wires laid against them, not from the via stacks or the lanes. Why setup read 17.6 ps worse on this route was not traced; the ECO's repair covers it (below).
+
+Timing ECO with held trunks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO's clock leaf step now changes leaf nets only, since no ECO stage can route a trunk again on the routed level (``flow/eco_clock.tcl``):
+
+- A leaf over the slew threshold (66 ps at SS) hands its farthest clock pins to the nearest copies of the same clock gate (gates whose enable and test enable come from the same nets through buffers; for a leaf buffer, any leaf buffer), at most four pins to each copy, only to a copy that drives fewer pins and whose own pins are under four fifths of the threshold, until the leaf drives two thirds of its pins. The registers keep their stage count. The first run of this step found no copy, since it compared the gates' test enable nets as they are; the flow buffers ``test_mode`` to the gates through separate buffers, so the step now traces both nets back through buffers.
+- A late leaf driver (a pin over 340 ps at SS) is sized up only where the larger master's clock input has the very same pin shapes, the instance is not mirrored left to right, and the larger cell overlaps no other cell where it stands; it then keeps its place, so the trunk's wire still lands on its pin. The ECO stops if it changes any other trunk pin.
+- The repair took the wire off the trunk of the one gate sized in place, so that trunk takes its wire back from the routed database after the repair (its pins are checked unchanged).
+
+A probe with the TT cell libraries on the routed level's extraction (not sign-off's) read 60.29 and 60.11 ps of clock pin slew at two pins of ``g_stream[3].u_write_buffer/g_entry[4].u_entry_gate/u_cell`` (limit 60 ps at TT), the leaf that failed sign-off's clocks check on the held-trunk level.
+
+The ECO (12 threads): the leaf step moved 8 of 24 pins from each of the two leaves over the threshold (``g_entry[4]`` at 71.0 ps and ``g_entry[5]`` of stream 3 at 67.4 ps at SS) to three and two copies of their gates, sized one ICGx4 up to ICGx5 in place, and left eight late leaf drivers as they were (seven buffers whose larger size has another input pin shape, one gate without room); the latest pin read 348.4 ps at SS before it. The electrical repair changed no slack, and the setup and hold repair took setup from -13.4 to +9.2 ps and hold from -24.5 ps (after the leaf step) to +8.0 ps on its own extraction, with 249 cells new, resized or moved and 493 nets routed again. Its route went from 2,667 markers after its first pass to 1,227, 1,188, 1,166 and held at 1,163 from its fifth pass to its eighth, each marker with one of the ECO's nets; the reroute stage took up the 652 signal nets named (one trunk named by a marker stayed held) and ended its first round at 0 markers (8,320, 611, 344, 58, 39, 39 and 0 over its passes). Each route gave the 280 trunks their wires back.
+
+On the final database, the project's rule report passes (its trunk section below) and the clock report reads 348.7 ps at the latest pin at SS (mean 300.5 ps, skew 95.8 ps) on the views' SPEF, within 350 ps:
+
+::
+
+  info  280 trunks and 1662 leaf nets traced from clk, ring_clk
+  info  trunk shapes off M6 and M7 by layer: none
+  PASS  trunk shapes off M6 and M7 away from a pin: 0
+  PASS  trunks without 2x spacing on M6 and M7: 0 of 280
+  PASS  signal shapes above M7: 0
+  RESULT PASS: 6 checks
+
+First sign-off of the level with special-wire trunks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` on that level (commit a0ca060, 11 threads, the pending list empty) was stopped after its rtl stage, once two faults were known, to leave memory for the ECO that fixes them:
+
+- Passed: lock, rebuilt, size, structure, design, bench, equivalence, coverage, crossings, mutants, LVS (7 of 7; 10 shorts on the held-trunk level), gate-level simulation (24 of 24), grid, placement, power, parasitics, electrical, corners and RTL match.
+- DRC failed on one rule: ``M3.S.6``, corner-to-corner spacing of 20 nm, at 10 places in its 107 sampled windows. Read at five of them on the final database, each is the M3 metal of a trunk's via stack near a pin and a signal wire that ends diagonally 18 nm from it (for example ``clknet_leaf_128_clk`` and ``net22068`` at (161.56, 183.40)). The router keeps its spacing to the special wires but not this corner rule; a script that lists such corners on M2 to M5 found 105 signal nets on the final database (92 on M3, 4 on M2, 9 on M4 and M5).
+- Slack failed on hold at FF, in both modes, at 2 of 43,476 endpoints: -2.5 ps on the shift path from ``g_stream[3].u_write_buffer/g_entry[5].data[93]`` to ``data[106]``'s SI pin. ``data[106]`` is one of the clock pins that the ECO moved to a copy of its gate; the ECO's repair timed it without its new wire, to +8.0 ps.
+- Routing, clocks, IR drop, faults and the rest did not run in it. A run of sign-off's routing and clocks checks alone on the same level (``--only``, 2 threads) is in the next paragraph.
+
+The fixes (commit 503b8ec): the ECO gives each moved clock pin 15 ps more hold uncertainty for its own repair, and the reroute stage routes again every signal net on the corner list, with the markers' nets, and lists the corners again after each round.
+
+The ECO ran again with the hold fix (same figures as above up to its repair; 16 moved clock pins with the extra hold uncertainty; setup +9.2 ps and hold +8.0 ps after its repair, 264 cells new, resized or moved, 520 nets routed again, 1,156 markers after its route). Its reroute stage listed 104 signal nets at a trunk corner and routed them again with the 658 nets named by the markers: its first round ended at 0 markers, but the list held 54 nets, so the router lays such corners again about half the time. That run was stopped, and the corner nets now take a rule of twice the minimum spacing on M2 to M5 as well (commit that follows 503b8ec). The reroute with that rule went from 17,119 markers after its first pass to 5,002, stopped in its third pass on a pin without an access point (DRT-1231, a scan flop's SI pin next to a rerouted net) and started again with that net taken up; it had not ended when this record was written, and neither sign-off nor the project's checks have read its database.
+
 What this does not show yet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The held trunks as special wires (``dbSWire``) during the detailed route, so that the router keeps its spacing to them, and the wires copied back after it.
-- The timing ECO cannot route a trunk again on the routed level, so on the held-trunk level it neither cuts the leaf over the clock pin slew threshold (71.8 ps at SS on ``g_stream[3].u_write_buffer/g_entry[4].u_entry_gate/u_cell``) nor sizes up the late leaf drivers. Two ways were not tried: cut and size the leaves before the trunk stage, on the global route's estimate, so that the trunk stage routes their new pins; or give the ECO's trunk stage blockages that leave the routed signal wires free.
-- The held trunks arrive later than the router's own trunks (latest pin 365.6 against 352.0 ps at SS on the routed levels). Which part of that is the via stacks from the pins to the pads and which the wire on the lanes was not measured. Double-width trunk wires on M6 and M7 would lower the wire part; not tried.
+- A full sign-off of the level routed with the trunks held as special wires, with the hold and corner fixes. The first sign-off of that level failed only on DRC (corner spacing on M3) and hold (2 endpoints) among the checks it reached; routing, clocks, IR drop and the rule faults were not reached in it.
+- Whether the corner rule of twice the spacing lets the reroute end with no marker and no corner on the list; if not, a smaller fix is to route the corner nets with the corner in the router's own checks, which this OpenROAD does not do against special wires.
+- The clock pin slew at TT of the two shared leaves on sign-off's extraction. The flow's probe with the TT libraries read 60.29 ps before the ECO; the ECO moved 8 of their 24 pins each.
+- The main route does not keep the corner spacing to the trunks either; only the ECO's reroute mends it.
 - Why the router crashed writing its access points back, before the catalog was cleared, was not traced.
 - Whether the 26 markers that held in the first main route lay against trunk wires was not read.

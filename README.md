@@ -5,7 +5,7 @@ Yacuiba-IOU is the ingress ordering unit of one host port of an AI accelerator's
 
 ![Routed layout](runs/layout_timing_eco.png)
 
-The design is **not signed off**. The flow runs from RTL to a routed GDS and the hand-off views. The table below gives the layout figures of the flow's own `make signoff` on the current RTL and flow (commit 58600c1, runs: Timing ECO on the leaf driver tree's routed level), whose final database is the timing ECO's. It ended SIGNOFF OPEN: 29 checks passed, and faults is open on the pending list, since the project's rule report still fails on clock trunk wires below M6 and sign-off plants the rule faults only where that report passes.
+The design is **not signed off**. The flow runs from RTL to a routed GDS and the hand-off views. The table below gives the layout figures of the last level whose `make signoff` ended with only pending items open (commit 58600c1, runs: Timing ECO on the leaf driver tree's routed level): SIGNOFF OPEN, 29 checks passed, with the rule report failing on clock trunk wires below M6. The flow has since changed its route chain: the trunks are routed ahead of the signal nets and held as special wires in every later route, and on that level the rule report passes, LVS passes, and sign-off's first run failed only on DRC corner spacing and hold at 2 endpoints among the checks it reached; the fixes for both are in the flow and their run had not been signed off when this was written (see Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,9 +56,9 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 |---|---|
 | `make ci` | the test command: lock, testbench, coverage, mutants, the reference model's tests, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make synth floorplan place cts route eco final` | the flow stages, each saving a database under build/flow |
-| `make trunk-route` | the clock trunks routed ahead of the signal nets on the globally routed database: a pad on M6 in each pin's own window, stubs from the pins to the pads, and each trunk's pads joined on M6 and M7; a trial outside the route chain (the detailed route still reads the global route's database) |
+| `make trunk-route` | the clock trunks routed ahead of the signal nets on the globally routed database: a pad on M6 in each pin's own window, stubs from the pins to the pads, and each trunk's pads joined on M6 and M7; every later detailed route holds them as special wires, fenced on M6 and M7 for double spacing |
 | `make estimate-gap GAP_GRT_DB=... GAP_ROUTE_DB=... GAP_SPEF=...` | slack, clock and data delay of the worst endpoints on the global route's estimate against the extracted wires, and each layer's extracted resistance and capacitance against the estimate; it judges nothing |
-| `make eco` | the timing ECO on the routed database's extracted wires (clock leaves cut or sized up, slew, setup and hold repair) and the reroute of its route's last markers; the final database is its output |
+| `make eco` | the timing ECO on the routed database's extracted wires (over-slew clock leaves share pins with copies of their gate, late leaf drivers sized up in place, slew, setup and hold repair) and the reroute of its route's last markers and of the signal nets at a trunk corner; the final database is its output |
 | `make timing-report TIMING_DB=...` | the flow's own setup, hold and slew report of a routed database on its extracted wires; it judges nothing |
 | `make views` | the hand-off views of the final database: GDS and netlist in build/flow, and in build/flow/views the LEF abstract with the reserved M6 and M7 tracks open, SPEF at SS, TT and FF, the SDC of each mode and a Liberty timing model at SS, TT and FF, each written with its corner alone |
 | `make views-commit` | copies the abstract and the timing models into views/, where sign-off's rebuilt check compares them with those just built |
@@ -74,7 +74,9 @@ Each flow stage reruns when the content of its inputs changes. build/ is kept ou
 
 ## Status
 
-Open items are listed in signoff/pending. The layout figures above come from the flow's `make signoff` on the current RTL and flow (commit 58600c1, runs: Timing ECO on the leaf driver tree's routed level). Every register and SRAM clock pin hangs one stage below the trunk, on a copy of its clock gate or on a buffer, each driving a cluster of at most 24 pins, and the tree builder builds only the trunk down to those drivers (runs, Clock leaf drivers). The timing ECO then works on the extracted wires: it cuts the one clock leaf over the slew limit in two with a copy of its clock gate, sizes up 22 leaf drivers under the latest branches by one step, repairs slew with a 5% margin and setup and hold to 8 ps (636 hold buffers), and its reroute ends with no marker. Against the routed level without it, setup went from -8.6 to +11.4 ps, hold from -5.6 to +6.7 ps, slew from 324.6 ps at 8 pins to 311.8 ps at worst, clock pin slew at TT from 60.1 to 53.5 ps and insertion delay at SS from 352.0 to 348.3 ps; trunk shapes below M6 went from 3,035 to 3,098, since the ECO routed some trunk nets again.
+signoff/pending is empty, since the rule report now passes on the current route chain's final database; the failures of that chain's first sign-off below are not pending items, and a sign-off of the current flow would report them as failures until a run shows them fixed. The table above comes from the flow's `make signoff` at commit 58600c1 (runs: Timing ECO on the leaf driver tree's routed level), whose route chain laid 3,098 clock trunk shapes below M6.
+
+The current route chain (runs: Clock trunks routed ahead of the signal nets, section "Trunks held as special wires"): the trunk stage routes every clock trunk on M6 and M7 with a via stack to each pin; each later detailed route holds the trunks as special wires, with obstructions one spacing wider around their M6 and M7 shapes so that signal wires keep double spacing, and gives them their wires back after. The main route ended at 0 markers in 9 passes, and no signal shape on M6 or M7 lies within 64 nm of a trunk. The timing ECO changes leaf nets only: the two leaves over the clock pin slew threshold each hand 8 of their 24 pins to copies of their gate, and one leaf driver is sized up in place. On that level's final database the rule report passes (0 trunk shapes off M6 and M7, 280 trunks) and the clock report reads 348.7 ps at SS (mean 300.5 ps). Its `make signoff` (commit a0ca060, stopped after its rtl stage) passed lock, rebuilt, size, structure, design, bench, equivalence, coverage, crossings, mutants, LVS, gate-level simulation, grid, placement, power, parasitics, electrical, corners and RTL match, with setup +15.0 ps; it failed DRC on 10 corner-to-corner misses on M3 between trunk via metal and signal wires (sampled windows), and hold by 2.5 ps at 2 shift endpoints into a clock pin that the ECO moved. The ECO now gives moved clock pins 15 ps more hold uncertainty for its repair, and its reroute routes again the signal nets at a trunk corner (104 on that database) with twice the spacing on M2 to M5. That reroute, the views and a full sign-off of the result had not finished when this was written, so routing, clocks, IR drop and the planted rule faults are not yet known on this route chain.
 
 - Closed: the RTL at full size, the testbench (twelve runs), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
 - Passed in that run: goals, lock, rebuilt, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), slack, electrical, clocks, power, IR drop, parasitics, macros, corners, routing and the constraint checks (sdc, constrained, exceptions); antenna has no rules in the kit. Its figures are recorded in runs/signoff.csv. The project's own checks in the same run: scan shift (16 chains, 20,583 flops), four-state reset and the floorplan report pass; the clock report passes (348.3 ps); the rule report fails on clock trunk wires below M6.
@@ -84,4 +86,4 @@ Open items are listed in signoff/pending. The layout figures above come from the
   - An event in the cycle in which its kind's clear takes effect is not placed by the testbench, because that cycle moves with the phase of the two clocks. The interface's rule for it (the event is latched) is read from the RTL and not checked.
   - The ring response time is checked in the ring run at 850 MHz and at three other clock ratios (`clk` at 4 and 12 ns with `ring_clk` at 10 ns, and `ring_clk` at 4 ns with `clk` at 1.176 ns), on every access and behind forwarded words in three traffic shapes. The clocks are ideal, so a synchronizer that resolves one edge late is not modelled. A request sooner than four `clk` periods after the previous response is left untimed, and none came so soon.
   - The credits run checks that each port runs dry with beats waiting within 800 cycles, a deadline and not a figure of the interface, which bounds nothing there. The slowest port took 192 cycles in the credits runs from seeds 1 to 20.
-- Open, each in signoff/pending: 3,098 clock trunk shapes below M6 laid by the detailed router (the project's rule report), and so sign-off's fault check, which cannot plant the three rule faults while the rule report fails on the clean database; each fault was seen to fail the report with its own line when planted by hand (runs, Hand-off views and timing models). Two trunk routes ahead of the signal nets did not meet the rule: with the windows of all trunks open at once it stalled at 37 markers, and in groups whose pin windows do not touch the second group held at 483 markers. The third attempt, the trunk route stage (a pad on M6 in each pin's own window, stubs to the pads, then each trunk's pads joined on M6 and M7 in a session of its own), routed all 280 trunks of the globally routed database with 0 markers and 0 trunk shapes off M6 and M7 in the rule report (runs, Clock trunks routed ahead of the signal nets). The first detailed route around those trunks held at 26 markers and stopped on the router's connectivity check on three trunks whose wires it had taken up; with the trunks held as special nets the route reached 0 markers but the router crashed writing its result back (pin access points). A later run cleared the stored pin access catalog before each route and copied the trunks' wires back after it (the router's write-back drops a special net's wires): the level routed with 0 markers, its rule report passed and sign-off planted and saw all three rule faults, but the router had not kept its spacing to the held trunks, so sign-off's routing, DRC and LVS checks failed (10 shorts between trunks and signal nets). Its ECO could not cut the one clock leaf over the slew limit, whose copy would need a trunk routed again (clock pin slew 61.14 ps at TT), and its latest clock pin reads 365.6 ps at SS. That run ended SIGNOFF FAIL (commit f34c390; runs, Clock trunks routed ahead of the signal nets), so the trunk stage is out of the route chain again (`make trunk-route` runs it alone) and the flow is the signed-off one of commit 58600c1. The rule report's row and the faults row therefore stay open, and the table above is still the earlier level's. The global route ended at setup +13.7 ps and hold +8.4 ps, short of the +25 and +10 ps set for starting the detailed route; the timing ECO closed the rest on the extracted wires (runs, Clock leaf drivers; Timing ECO on the leaf driver tree's routed level). Release 1.0 is not declared.
+- Earlier open items, on the level of the table (commit 58600c1): 3,098 clock trunk shapes below M6 laid by the detailed router (the project's rule report), and so sign-off's fault check, which cannot plant the three rule faults while the rule report fails on the clean database; each fault was seen to fail the report with its own line when planted by hand (runs, Hand-off views and timing models). Two trunk routes ahead of the signal nets did not meet the rule: with the windows of all trunks open at once it stalled at 37 markers, and in groups whose pin windows do not touch the second group held at 483 markers. The third attempt, the trunk route stage (a pad on M6 in each pin's own window, stubs to the pads, then each trunk's pads joined on M6 and M7 in a session of its own), routed all 280 trunks of the globally routed database with 0 markers and 0 trunk shapes off M6 and M7 in the rule report (runs, Clock trunks routed ahead of the signal nets). The first detailed route around those trunks held at 26 markers and stopped on the router's connectivity check on three trunks whose wires it had taken up; with the trunks held as special nets the route reached 0 markers but the router crashed writing its result back (pin access points). A later run cleared the stored pin access catalog before each route and copied the trunks' wires back after it (the router's write-back drops a special net's wires): the level routed with 0 markers, its rule report passed and sign-off planted and saw all three rule faults, but the router had not kept its spacing to the held trunks, so sign-off's routing, DRC and LVS checks failed (10 shorts between trunks and signal nets). Its ECO could not cut the one clock leaf over the slew limit, whose copy would need a trunk routed again (clock pin slew 61.14 ps at TT), and its latest clock pin reads 365.6 ps at SS. That run ended SIGNOFF FAIL (commit f34c390; runs, Clock trunks routed ahead of the signal nets), so the trunk stage went out of the route chain until the trunks were held as special wires (see above). The global route ended at setup +13.7 ps and hold +8.4 ps, short of the +25 and +10 ps set for starting the detailed route; the timing ECO closed the rest on the extracted wires (runs, Clock leaf drivers; Timing ECO on the leaf driver tree's routed level). Release 1.0 is not declared.
