@@ -1,7 +1,7 @@
 # CLOCK TRUNKS HELD DURING A DETAILED ROUTE
 # Sourced by the stages that route in detail once the trunks hold their wires: the detailed
 # route (flow/route_detail.tcl) and the timing ECO's routes (flow/eco.tcl, flow/eco_reroute.tcl).
-# Needs clock_network and wire_shapes (scripts/report_common.tcl) and clear_pin_access
+# Needs clock_network, wire_parts and wire_shapes (scripts/report_common.tcl) and clear_pin_access
 # (flow/pin_access.tcl).
 #
 # The router takes up a net's wire where it meets a violation, even on a net without a guide:
@@ -19,75 +19,6 @@
 # the trunk's rule. So each trunk shape on M6 and M7 also gets an obstruction for the time of the
 # route, grown by the extra spacing on every side: a signal wire at the minimum spacing from the
 # obstruction lies at twice it from the trunk.
-
-# Each box and via of a net's wire: {rect layer x1 y1 x2 y2} or {via via x y tech}. Segments
-# take the width of the net's rule, as in wire_shapes.
-proc wire_parts {net} {
-  global decoder rect_opcode operand_opcode
-  set wire [$net getWire]
-  set rule [$net getNonDefaultRule]
-  set parts {}
-  set points {}
-  set layer ""
-  set point ""
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    switch $opcode \
-      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
-        set layer [$decoder getLayer]
-        set point ""
-      } \
-      $odb::dbWireDecoder_JUNCTION {
-        set layer [$decoder getLayer]
-        set point [dict get $points [$decoder getJunctionValue]]
-      } \
-      $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
-        set width [wire_width $rule $layer]
-        if {$opcode == $odb::dbWireDecoder_POINT} {
-          lassign [$decoder getPoint] x y
-          set ext [expr {$width / 2}]
-        } else {
-          lassign [$decoder getPoint_ext] x y ext
-        }
-        if {$point ne ""} {
-          lassign $point px py pext
-          lappend parts [list rect $layer {*}[lrange [segment_box $layer $width $px $py $pext $x $y $ext] 1 end]]
-        }
-        set point [list $x $y $ext]
-        dict set points [$decoder getJunctionId] $point
-      } \
-      $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
-        set tech [expr {$opcode == $odb::dbWireDecoder_TECH_VIA}]
-        set via [expr {$tech ? [$decoder getTechVia] : [$decoder getVia]}]
-        lassign $point x y
-        lappend parts [list via $via $x $y $tech]
-        set bottom [$via getBottomLayer]
-        set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
-        set point [list $x $y [expr {[wire_width $rule $layer] / 2}]]
-        dict set points [$decoder getJunctionId] $point
-      } \
-      $odb::dbWireDecoder_RECT {
-        set index [$decoder getJunctionId]
-        if {[$wire getOpcode $index] % 32 != $rect_opcode} { error "[$net getName]: RECT opcode not found at $index" }
-        set offsets [list [$wire getData $index]]
-        for {set k 1} {$k <= 3} {incr k} {
-          if {$index + $k >= [$wire length] || [$wire getOpcode [expr {$index + $k}]] % 32 != $operand_opcode} {
-            error "[$net getName]: RECT operand missing at $index"
-          }
-          lappend offsets [$wire getData [expr {$index + $k}]]
-        }
-        lassign $point x y
-        lassign $offsets dx1 dy1 dx2 dy2
-        lappend parts [list rect $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-      } \
-      $odb::dbWireDecoder_ITERM - $odb::dbWireDecoder_BTERM - $odb::dbWireDecoder_RULE {
-      } \
-      default {
-        error "[$net getName]: wire opcode $opcode not handled"
-      }
-  }
-  return $parts
-}
 
 # The metal boxes of a net's special wires, in the form of wire_shapes.
 proc swire_shapes {net} {

@@ -191,7 +191,7 @@ Trunks held as special wires
 
 The route chain reads the trunk stage again (commit 806fd57), and every detailed route after it (the main route, the ECO's route and each round of the ECO's reroute) holds the trunks the way the router reads the supply grid (``flow/trunk_hold.tcl``):
 
-- Each trunk becomes a special net, and its wire is laid again as special wires, box by box and via by via, taken from the wire's own decoding. The stage stops unless the special wires lay the same metal as the wire, compared shape by shape; the comparison was seen to fail once on a bad input (one box left out on ``ring_clk``). The wire itself is removed for the route.
+- Each trunk becomes a special net, and its wire is laid again as special wires, box by box and via by via, taken from the wire's own decoding. The stage stops unless the special wires lay the same metal as the wire, compared shape by shape; the comparison was seen to fail once on a bad input (one box left out on ``ring_clk``). The wire decoding of that step and the project's reports' decoding (``wire_shapes``) were then made one (``wire_parts`` in ``scripts/report_common.tcl``); on the final database of this level both decodings gave the same 4,074,027 shapes on all 101,074 routed nets, and the comparison was seen to fail again with one special wire box laid 10 nm off its place. The wire itself is removed for the route.
 - The router keeps only the layer's minimum spacing to a fixed shape, not the double spacing of the trunk's rule. So each trunk shape on M6 and M7 also gets an obstruction for the time of the route, grown by one minimum spacing on every side; a signal wire at the minimum spacing from it lies at twice the spacing from the trunk. The stage stops unless the obstructions after the route are those from before it (the reserved-track blockages).
 - After the route the obstructions and special wires go, each trunk is a plain net again and takes its wire back from the database that the session read (the copy of the earlier route stages, compared shape by shape).
 - The stored pin access catalog is cleared before each detailed route, as before.

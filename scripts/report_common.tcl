@@ -164,14 +164,14 @@ proc wire_width {rule layer} {
   return $widths($rule,$layer)
 }
 
-proc wire_shapes {net} {
-  global decoder rect_opcode operand_opcode layer_names
-  if {![array exists layer_names]} {
-    foreach layer [[ord::get_db_tech] getLayers] { set layer_names($layer) [$layer getName] }
-  }
+# Each box and via of a net's wire: {rect layer x1 y1 x2 y2} or {via via x y tech}, with layer
+# and via as database objects. Segments take the width of the net's non-default rule where it
+# has one.
+proc wire_parts {net} {
+  global decoder rect_opcode operand_opcode
   set wire [$net getWire]
   set rule [$net getNonDefaultRule]
-  set shapes {}
+  set parts {}
   set points {}
   set layer ""
   set point ""
@@ -180,12 +180,10 @@ proc wire_shapes {net} {
     switch $opcode \
       $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
         set layer [$decoder getLayer]
-        set name $layer_names($layer)
         set point ""
       } \
       $odb::dbWireDecoder_JUNCTION {
         set layer [$decoder getLayer]
-        set name $layer_names($layer)
         set point [dict get $points [$decoder getJunctionValue]]
       } \
       $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
@@ -198,18 +196,18 @@ proc wire_shapes {net} {
         }
         if {$point ne ""} {
           lassign $point px py pext
-          lappend shapes [segment_box $name $width $px $py $pext $x $y $ext]
+          lappend parts [list rect $layer {*}[lrange [segment_box $layer $width $px $py $pext $x $y $ext] 1 end]]
         }
         set point [list $x $y $ext]
         dict set points [$decoder getJunctionId] $point
       } \
       $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
-        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set tech [expr {$opcode == $odb::dbWireDecoder_TECH_VIA}]
+        set via [expr {$tech ? [$decoder getTechVia] : [$decoder getVia]}]
         lassign $point x y
-        lappend shapes {*}[via_metal $via $x $y]
+        lappend parts [list via $via $x $y $tech]
         set bottom [$via getBottomLayer]
-        set layer [expr {$name eq $layer_names($bottom) ? [$via getTopLayer] : $bottom}]
-        set name $layer_names($layer)
+        set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
         set point [list $x $y [expr {[wire_width $rule $layer] / 2}]]
         dict set points [$decoder getJunctionId] $point
       } \
@@ -225,8 +223,31 @@ proc wire_shapes {net} {
         }
         lassign $point x y
         lassign $offsets dx1 dy1 dx2 dy2
-        lappend shapes [list $name [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+        lappend parts [list rect $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      } \
+      $odb::dbWireDecoder_ITERM - $odb::dbWireDecoder_BTERM - $odb::dbWireDecoder_RULE {
+      } \
+      default {
+        error "[$net getName]: wire opcode $opcode not handled"
       }
+  }
+  return $parts
+}
+
+proc wire_shapes {net} {
+  global layer_names
+  if {![array exists layer_names]} {
+    foreach layer [[ord::get_db_tech] getLayers] { set layer_names($layer) [$layer getName] }
+  }
+  set shapes {}
+  foreach part [wire_parts $net] {
+    if {[lindex $part 0] eq "rect"} {
+      lassign $part kind layer x1 y1 x2 y2
+      lappend shapes [list $layer_names($layer) $x1 $y1 $x2 $y2]
+    } else {
+      lassign $part kind via x y
+      lappend shapes {*}[via_metal $via $x $y]
+    }
   }
   return $shapes
 }
