@@ -243,18 +243,19 @@ First sign-off of the level with special-wire trunks
 - Passed: lock, rebuilt, size, structure, design, bench, equivalence, coverage, crossings, mutants, LVS (7 of 7; 10 shorts on the held-trunk level), gate-level simulation (24 of 24), grid, placement, power, parasitics, electrical, corners and RTL match.
 - DRC failed on one rule: ``M3.S.6``, corner-to-corner spacing of 20 nm, at 10 places in its 107 sampled windows. Read at five of them on the final database, each is the M3 metal of a trunk's via stack near a pin and a signal wire that ends diagonally 18 nm from it (for example ``clknet_leaf_128_clk`` and ``net22068`` at (161.56, 183.40)). The router keeps its spacing to the special wires but not this corner rule; a script that lists such corners on M2 to M5 found 105 signal nets on the final database (92 on M3, 4 on M2, 9 on M4 and M5).
 - Slack failed on hold at FF, in both modes, at 2 of 43,476 endpoints: -2.5 ps on the shift path from ``g_stream[3].u_write_buffer/g_entry[5].data[93]`` to ``data[106]``'s SI pin. ``data[106]`` is one of the clock pins that the ECO moved to a copy of its gate; the ECO's repair timed it without its new wire, to +8.0 ps.
-- Routing, clocks, IR drop, faults and the rest did not run in it. A run of sign-off's routing and clocks checks alone on the same level (``--only``, 2 threads) is in the next paragraph.
+- Routing, clocks, IR drop, faults and the rest did not run in it. A run of sign-off's routing and clocks checks alone on the same level (``--only``, 2 threads) is given below.
 
 The fixes (commit 503b8ec): the ECO gives each moved clock pin 15 ps more hold uncertainty for its own repair, and the reroute stage routes again every signal net on the corner list, with the markers' nets, and lists the corners again after each round.
 
-The ECO ran again with the hold fix (same figures as above up to its repair; 16 moved clock pins with the extra hold uncertainty; setup +9.2 ps and hold +8.0 ps after its repair, 264 cells new, resized or moved, 520 nets routed again, 1,156 markers after its route). Its reroute stage listed 104 signal nets at a trunk corner and routed them again with the 658 nets named by the markers: its first round ended at 0 markers, but the list held 54 nets, so the router lays such corners again about half the time. That run was stopped, and the corner nets now take a rule of twice the minimum spacing on M2 to M5 as well (commit that follows 503b8ec). The reroute with that rule went from 17,119 markers after its first pass to 5,002, stopped in its third pass on a pin without an access point (DRT-1231, a scan flop's SI pin next to a rerouted net) and started again with that net taken up; it had not ended when this record was written, and neither sign-off nor the project's checks have read its database.
+Sign-off's routing and clocks checks alone (``--only routing,clocks``, 2 threads) on the same final database: clocks passed, 16 of 16 items, with the two shared leaves under the clock pin slew limit at TT; routing failed on corner spacing only, between trunks and signal nets: 34 on M3, 5 on M4 and 1 on M5 (for example ``clknet_0_clk`` and ``u_atomic_store/ram_read_data[118]`` at (78.255, 49.051) um). Its other five items passed.
+
+The ECO ran again with the hold fix (same figures as above up to its repair; 16 moved clock pins with the extra hold uncertainty; setup +9.2 ps and hold +8.0 ps after its repair, 264 cells new, resized or moved, 520 nets routed again, 1,156 markers after its route). Its reroute stage listed 104 signal nets at a trunk corner and routed them again with the 658 nets named by the markers: its first round ended at 0 markers, but the list held 54 nets, so the router lays such corners again about half the time. That run was stopped. A rule of twice the minimum spacing on M2 to M5 for the corner nets (commit 1443c73) made the reroute's route stop twice in a row on pins without an access point (DRT-1231, the SI and SE pins of scan flops next to corner nets; 17,119 and then 21,961 markers after the first pass), since the rule holds at the pins as well; it was stopped too. The reroute now fences every trunk shape on M2 to M5 for the time of each of its routes, grown by the corner spacing less the minimum spacing (2 nm on M2 and M3, 16 nm on M4 and M5; 31,079 obstructions on this level), so that a wire laid at the minimum spacing from the fence keeps the corner spacing from the trunk, and it lists the corners again after each round. That reroute was started on this level's ECO database (the build's trunk stage database having been written again by the same scripts) and had not ended when this record was written; neither sign-off nor the project's checks have read its result.
 
 What this does not show yet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A full sign-off of the level routed with the trunks held as special wires, with the hold and corner fixes. The first sign-off of that level failed only on DRC (corner spacing on M3) and hold (2 endpoints) among the checks it reached; routing, clocks, IR drop and the rule faults were not reached in it.
-- Whether the corner rule of twice the spacing lets the reroute end with no marker and no corner on the list; if not, a smaller fix is to route the corner nets with the corner in the router's own checks, which this OpenROAD does not do against special wires.
-- The clock pin slew at TT of the two shared leaves on sign-off's extraction. The flow's probe with the TT libraries read 60.29 ps before the ECO; the ECO moved 8 of their 24 pins each.
-- The main route does not keep the corner spacing to the trunks either; only the ECO's reroute mends it.
+- Whether the corner fences let the reroute end with no marker and no corner on the list, and sign-off's routing and DRC checks pass on its result.
+- The main route does not keep the corner spacing to the trunks either; only the ECO's reroute mends it. Giving the main route the same corner fences would route those nets right the first time; not tried.
 - Why the router crashed writing its access points back, before the catalog was cleared, was not traced.
 - Whether the 26 markers that held in the first main route lay against trunk wires was not read.
