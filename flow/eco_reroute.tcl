@@ -22,8 +22,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 # (flow/trunk_hold.tcl); a marker on a trunk takes up only its other net, and the trunks named
 # are listed. A signal net closer to a trunk than the kit's corner-to-corner spacing on M2 to
 # M5 (flow/trunk_corner.tcl), which the router does not check against the held trunks, is
-# taken up as if a marker named it, and the trunks' M2 to M5 shapes are fenced for the corner
-# spacing during each route.
+# taken up as if a marker named it. The router lays about half of them with such a corner
+# again, so corners can be left after the last round (runs, Clock trunks routed ahead of the
+# signal nets).
 set guide_db [odb::dbDatabase_create]
 odb::read_db $guide_db $build_dir/5_2_route.odb
 set guide_block [[$guide_db getChip] getBlock]
@@ -114,9 +115,7 @@ while {($markers || $corners) && $round < 3} {
   while 1 {
     clear_pin_access
     hold_trunks 1
-    puts $report "round $round: corner obstructions on M2 to M5: [trunk_corner_fences 1]"
     set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 -output_drc $drc_file]
-    trunk_corner_fences 0
     hold_trunks 0 $build_dir/5_3_eco.odb
     if {$message eq ""} break
     set stopped [without_trunks [nets_in_message $message]]

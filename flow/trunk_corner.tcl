@@ -1,6 +1,6 @@
 # CORNER SPACING TO THE HELD TRUNKS
 # Sourced by the ECO's reroute stage (flow/eco_reroute.tcl). Needs clock_network and
-# wire_shapes (scripts/report_common.tcl) and swire_shapes (flow/trunk_hold.tcl).
+# wire_shapes (scripts/report_common.tcl).
 #
 # The router keeps its spacing to the trunks held as special wires, but not the kit's convex
 # corner-to-corner spacing on M2 to M5: sign-off's DRC on the first level routed so found 10
@@ -8,13 +8,12 @@
 # via stack near a pin and a signal wire that ends diagonally 18 nm from it (runs, Clock trunks
 # routed ahead of the signal nets). So the reroute stage lists every signal net with such a
 # corner on M2 to M5 and routes it again, and lists again after. Routed again as it was, about
-# half of them came back with such a corner (104 nets, then 54 after the first round). Given a
-# rule of twice the minimum spacing on M2 to M5 as well, the route stopped on pins without an
-# access point (DRT-1231) in two tries in a row, since that rule also holds at the pins. So for
-# each route of this stage every trunk shape on M2 to M5 gets an obstruction grown by the corner
-# spacing less the minimum spacing (trunk_corner_fences): a wire that the router lays at the
-# minimum spacing from it lies at the corner spacing from the trunk. Wires that are not routed
-# again keep their place.
+# half of them came back with such a corner (104 nets, then 54 after the first round). Two
+# ways of making the router keep the corner spacing stopped on pins without an access point
+# (DRT-1231), since both also hold near the pins: a rule of twice the minimum spacing on M2 to
+# M5 for those nets, and obstructions over every trunk shape on M2 to M5 grown by the corner
+# spacing less the minimum spacing (47,962 markers after the first pass). Neither is in the
+# stage.
 
 # Corner-to-corner spacing of each layer (LEF58_CORNERSPACING of the kit's technology LEF), in
 # database units: a signal shape and a trunk shape on one layer whose projections do not
@@ -70,30 +69,4 @@ proc trunk_corner_nets {} {
     if {$worst ne ""} { lappend found $worst }
   }
   return $found
-}
-
-# make 1: the obstructions above, on M2 to M5; returns their number. make 0: they go again.
-# Call it with the trunks held, so that their shapes are special wires (swire_shapes).
-proc trunk_corner_fences {make} {
-  global trunk_corner_spacing trunk_corner_list
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  if {!$make} {
-    foreach obstruction $trunk_corner_list { odb::dbObstruction_destroy $obstruction }
-    set trunk_corner_list {}
-    return 0
-  }
-  set trunk_corner_list {}
-  foreach net [lindex [clock_network] 0] {
-    foreach shape [swire_shapes $net] {
-      lassign $shape name x1 y1 x2 y2
-      if {![dict exists $trunk_corner_spacing $name]} continue
-      set layer [$tech findLayer $name]
-      set grow [expr {[dict get $trunk_corner_spacing $name] - [$layer getSpacing]}]
-      if {$grow <= 0} continue
-      lappend trunk_corner_list [odb::dbObstruction_create $block $layer \
-        [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
-    }
-  }
-  return [llength $trunk_corner_list]
 }

@@ -76,7 +76,7 @@ Each flow stage reruns when the content of its inputs changes. build/ is kept ou
 
 signoff/pending is empty, since the rule report now passes on the current route chain's final database; the failures of that chain's first sign-off below are not pending items, and a sign-off of the current flow would report them as failures until a run shows them fixed. The table above comes from the flow's `make signoff` at commit 58600c1 (runs: Timing ECO on the leaf driver tree's routed level), whose route chain laid 3,098 clock trunk shapes below M6.
 
-The current route chain (runs: Clock trunks routed ahead of the signal nets, section "Trunks held as special wires"): the trunk stage routes every clock trunk on M6 and M7 with a via stack to each pin; each later detailed route holds the trunks as special wires, with obstructions one spacing wider around their M6 and M7 shapes so that signal wires keep double spacing, and gives them their wires back after. The main route ended at 0 markers in 9 passes, and no signal shape on M6 or M7 lies within 64 nm of a trunk. The timing ECO changes leaf nets only: the two leaves over the clock pin slew threshold each hand 8 of their 24 pins to copies of their gate, and one leaf driver is sized up in place. On that level's final database the rule report passes (0 trunk shapes off M6 and M7, 280 trunks) and the clock report reads 348.7 ps at SS (mean 300.5 ps). Its `make signoff` (commit a0ca060, stopped after its rtl stage) passed lock, rebuilt, size, structure, design, bench, equivalence, coverage, crossings, mutants, LVS, gate-level simulation, grid, placement, power, parasitics, electrical, corners and RTL match, with setup +15.0 ps; it failed DRC on 10 corner-to-corner misses on M3 between trunk via metal and signal wires (sampled windows), and hold by 2.5 ps at 2 shift endpoints into a clock pin that the ECO moved. Sign-off's routing and clocks checks run alone on the same database: clocks passed (16 of 16, clock pin slew within 60 ps at TT), and routing failed on 40 corner-spacing pairs between trunks and signal nets (34 on M3, 5 on M4, 1 on M5). The ECO now gives moved clock pins 15 ps more hold uncertainty for its repair, and its reroute routes again the signal nets at a trunk corner (104 on that database) with every trunk shape on M2 to M5 fenced by the corner spacing less the minimum spacing for the time of each route; routed again without the fences, about half came back with a corner, and with a rule of twice the spacing on those nets the route stopped on pins without an access point. That reroute, the views and a full sign-off of the result had not finished when this was written, so IR drop, the planted rule faults and the fixes themselves are not yet known on this route chain.
+The current route chain (runs: Clock trunks routed ahead of the signal nets, section "Trunks held as special wires"): the trunk stage routes every clock trunk on M6 and M7 with a via stack to each pin; each later detailed route holds the trunks as special wires, with obstructions one spacing wider around their M6 and M7 shapes so that signal wires keep double spacing, and gives them their wires back after. The main route ended at 0 markers in 9 passes, and no signal shape on M6 or M7 lies within 64 nm of a trunk. The timing ECO changes leaf nets only: the two leaves over the clock pin slew threshold each hand 8 of their 24 pins to copies of their gate, and one leaf driver is sized up in place. On that level's final database the rule report passes (0 trunk shapes off M6 and M7, 280 trunks) and the clock report reads 348.7 ps at SS (mean 300.5 ps). Its `make signoff` (commit a0ca060, stopped after its rtl stage) passed lock, rebuilt, size, structure, design, bench, equivalence, coverage, crossings, mutants, LVS, gate-level simulation, grid, placement, power, parasitics, electrical, corners and RTL match, with setup +15.0 ps; it failed DRC on 10 corner-to-corner misses on M3 between trunk via metal and signal wires (sampled windows), and hold by 2.5 ps at 2 shift endpoints into a clock pin that the ECO moved. Sign-off's routing and clocks checks run alone on the same database: clocks passed (16 of 16, clock pin slew within 60 ps at TT), and routing failed on 40 corner-spacing pairs between trunks and signal nets (34 on M3, 5 on M4, 1 on M5). The ECO now gives moved clock pins 15 ps more hold uncertainty for its repair (not yet read by sign-off), and its reroute routes again the signal nets at a trunk corner (104 on that database); about half come back with a corner, so the corner spacing to the trunks stays open: both a rule of twice the spacing on those nets and obstructions around the trunks' M2 to M5 shapes made the route stop on pins without an access point. IR drop and the planted rule faults have not run on this route chain.
 
 - Closed: the RTL at full size, the testbench (twelve runs), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
 - Passed in that run: goals, lock, rebuilt, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), slack, electrical, clocks, power, IR drop, parasitics, macros, corners, routing and the constraint checks (sdc, constrained, exceptions); antenna has no rules in the kit. Its figures are recorded in runs/signoff.csv. The project's own checks in the same run: scan shift (16 chains, 20,583 flops), four-state reset and the floorplan report pass; the clock report passes (348.3 ps); the rule report fails on clock trunk wires below M6.
