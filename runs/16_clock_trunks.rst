@@ -249,13 +249,13 @@ The fixes (commit 503b8ec): the ECO gives each moved clock pin 15 ps more hold u
 
 Sign-off's routing and clocks checks alone (``--only routing,clocks``, 2 threads) on the same final database: clocks passed, 16 of 16 items, with the two shared leaves under the clock pin slew limit at TT; routing failed on corner spacing only, between trunks and signal nets: 34 on M3, 5 on M4 and 1 on M5 (for example ``clknet_0_clk`` and ``u_atomic_store/ram_read_data[118]`` at (78.255, 49.051) um). Its other five items passed.
 
-The ECO ran again with the hold fix (same figures as above up to its repair; 16 moved clock pins with the extra hold uncertainty; setup +9.2 ps and hold +8.0 ps after its repair, 264 cells new, resized or moved, 520 nets routed again, 1,156 markers after its route). Its reroute stage listed 104 signal nets at a trunk corner and routed them again with the 658 nets named by the markers: its first round ended at 0 markers, but the list held 54 nets, so the router lays such corners again about half the time. That run was stopped. A rule of twice the minimum spacing on M2 to M5 for the corner nets (commit 1443c73) made the reroute's route stop twice in a row on pins without an access point (DRT-1231, the SI and SE pins of scan flops next to corner nets; 17,119 and then 21,961 markers after the first pass), since the rule holds at the pins as well; it was stopped too. Fences over every trunk shape on M2 to M5, grown by the corner spacing less the minimum spacing (2 nm on M2 and M3, 16 nm on M4 and M5; 31,079 obstructions on this level), so that a wire at the minimum spacing from a fence keeps the corner spacing from the trunk, did no better: started on this level's ECO database (the build's trunk stage database having been written again by the same scripts), the reroute went from 47,962 markers after its first pass to 37,374 and stopped on a scan flop's SI pin without an access point (DRT-1231); it was stopped. The fences lie next to the pins that the trunk stubs land beside, on M2 most of all. The flow's reroute stage therefore routes the corner nets again without fences or rules (the run above that ended its first round at 0 markers and 54 corner nets), and corners can be left after its last round.
+The ECO ran again with the hold fix (same figures as above up to its repair; 16 moved clock pins with the extra hold uncertainty; setup +9.2 ps and hold +8.0 ps after its repair, 264 cells new, resized or moved, 520 nets routed again, 1,156 markers after its route). Its reroute stage listed 104 signal nets at a trunk corner and routed them again with the 658 nets named by the markers: its first round ended at 0 markers, but the list held 54 nets, so the router lays such corners again about half the time. That run was stopped. A rule of twice the minimum spacing on M2 to M5 for the corner nets (commit 1443c73) made the reroute's route stop twice in a row on pins without an access point (DRT-1231, the SI and SE pins of scan flops next to corner nets; 17,119 and then 21,961 markers after the first pass), since the rule holds at the pins as well; it was stopped too. Fences over every trunk shape on M2 to M5, grown by the corner spacing less the minimum spacing (2 nm on M2 and M3, 16 nm on M4 and M5; 31,079 obstructions on this level), so that a wire at the minimum spacing from a fence keeps the corner spacing from the trunk, did no better: started on this level's ECO database (the build's trunk stage database having been written again by the same scripts), the reroute went from 47,962 markers after its first pass to 37,374 and stopped on a scan flop's SI pin without an access point (DRT-1231); it was stopped. A trial with the fences on M3 alone (a copy of that stage in a scratch folder, 6 threads) went from 17,701 markers after its first pass to 8,589 and stopped on the same SI pin (``g_stream[1].u_token/issue[44]``); it was stopped too. The fences lie next to the pins that the trunk stubs land beside; why one grown by 2 nm on M3 leaves that pin without an access point was not traced. The flow's reroute stage therefore routes the corner nets again without fences or rules (the run above that ended its first round at 0 markers and 54 corner nets), and corners can be left after its last round.
 
 What this does not show yet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A full sign-off of the level routed with the trunks held as special wires, with the hold and corner fixes. The first sign-off of that level failed only on DRC (corner spacing on M3) and hold (2 endpoints) among the checks it reached; routing, clocks, IR drop and the rule faults were not reached in it.
-- A way for the router to keep the corner spacing to the held trunks that leaves the pins reachable: fences on M3 only (34 of the 40 pairs that sign-off's routing check found are on M3), or fences only at the trunk shapes' corners, were not tried. Sign-off's routing and DRC checks fail until then.
+- A way for the router to keep the corner spacing to the held trunks that leaves the pins reachable. Fences on M2 to M5 and on M3 alone both stopped on a pin without an access point; fences only at the trunk shapes' corners, or keeping the corner nets' pins out of the fences, were not tried. Sign-off's routing and DRC checks fail until then.
 - The main route does not keep the corner spacing to the trunks either; only the ECO's reroute mends it. Giving the main route the same corner fences would route those nets right the first time; not tried.
 - Why the router crashed writing its access points back, before the catalog was cleared, was not traced.
 - Whether the 26 markers that held in the first main route lay against trunk wires was not read.
