@@ -164,7 +164,7 @@ Ring write to ``INTERLEAVE`` against traffic             refused unless every st
 Latency and throughput
 ----------------------
 
-From an acknowledgment sampled at the pins at edge n, the read or atomic that it releases is sampled at its slice pins no later than edge n + 7, when the port has a credit and at most three other streams have released requests for that port. Without competition it takes 4 cycles. The bound does not hold for a read that waited while 2^W or more later writes of its stream went to one slice: its snapshot of that slice then reads as not reached once it reaches the head, and it leaves only when the later writes to that slice are acknowledged up to the 2^W-th one after it. Order is kept either way. The bound also covers only the first read that an acknowledgment releases. Reads of the same stream released by that acknowledgment behind it follow at one per cycle from the head FIFO, or one per two cycles from the ordering memory. With uniformly hashed posted writes on all four streams at the 256 B granule, receivers with 16 credits and a credit loop of 14 cycles, the block accepts at least 3.5 beats per cycle. Each stream can release one read every two cycles when its snapshots have been reached. Single-beat atomics release at 0.5 per cycle for the block, and 128-bit compare-and-swaps at 0.25, because every operand beat needs one write and one read of the shared operand memory. A stream holds at most 16 operand beats.
+From an acknowledgment sampled at the pins at edge n, the read or atomic that it releases is sampled at its slice pins no later than edge n + 7, when the port has a credit and at most three other streams have released requests for that port. Without competition it takes 4 cycles. The bound does not hold for a read that waited while 2^W or more later writes of its stream went to one slice: its snapshot of that slice then reads as not reached once it reaches the head, and it leaves only when the later writes to that slice are acknowledged up to the 2^W-th one after it. Order is kept either way. The bound also covers only the first read that an acknowledgment releases. Reads of the same stream released by that acknowledgment behind it follow at one per cycle from the head FIFO, or one per two cycles from the ordering memory. With uniformly hashed posted writes on all four streams at the 256 B granule, receivers with 16 credits and a credit loop of 14 cycles, the block accepts at least 3.5 beats per cycle. Each stream can release one read every two cycles when its snapshots have been reached. Once its ordering queue has backed up, a cycle in which its release is held at the slice port, for example behind another stream's request, can be lost, so the stream can fall below that rate (Yacuiba-IOU specification, Release rate). Single-beat atomics release at 0.5 per cycle for the block, and 128-bit compare-and-swaps at 0.25, because every operand beat needs one write and one read of the shared operand memory. A stream holds at most 16 operand beats.
 
 Configuration ring
 ------------------

@@ -194,7 +194,7 @@ Headers are 64 bits and snapshots 16 x W bits (96 of the 128 bits at W = 6). The
 Release rate
 ~~~~~~~~~~~~
 
-While the SRAM queue is empty and the snapshots are reached, a stream can release one head per cycle. Once the queue backs up, each marker costs one write and one read of a single-ported SRAM, so the queue memories cap the saturated read release rate at exactly one per stream every two cycles. This equals the required rate, and the figure has no margin. A single cycle lost to a port collision shows in a measurement window.
+While the SRAM queue is empty and the snapshots are reached, a stream can release one head per cycle. Once the queue backs up, each marker costs one write and one read of a single-ported SRAM, so the queue memories cap the saturated read release rate at exactly one per stream every two cycles, the required rate. A release held a cycle at its slice port, mostly behind another stream's read at that port, is made up when the head FIFO already holds the next head. Otherwise the memory port has no spare cycle to make it up. A saturated stream then misses the required rate in its window: 119 reads in 239 cycles (0.498) for one lost cycle and 119 in 240 (0.496) for two. The miss is listed for sign-off.
 
 Staging
 ~~~~~~~
@@ -275,12 +275,12 @@ A harness of the write buffers and the crossbar alone, with 16 credits and a 14-
 Figure                                 Goal                            Run        Measured
 =====================================  ==============================  =========  ========
 ``bench_write_beats_per_cycle``        at least 3.5                    workload   3.72
-``bench_release_rate``                 at least 0.5 (slowest stream)   release    0.500
+``bench_release_rate``                 at least 0.5 (slowest stream)   release    0.498
 ``bench_max_ack_to_request_cycles``    at most 7                       latency    7
 ``bench_atomic_release_rate``          reported, bound 0.5 (block)     release    0.506
 =====================================  ==============================  =========  ========
 
-The workload run sends 110 writes of 16 beats per stream at the 256 B granule over a 1,400-cycle window. The release run sends 160 reads per stream and then 40 atomics per stream, all with their snapshots reached, and measures over the arrivals after the first 20 and before the last 20 of each stream. In the latency run the worst case is 7 cycles with up to four competing releases and three streams writing at the port, and 4 without competition. The release rate is an open point.
+The workload run sends 110 writes of 16 beats per stream at the 256 B granule over a 1,400-cycle window. The release run sends 160 reads per stream and then 40 atomics per stream, all with their snapshots reached, in each of 40 rounds. It measures each stream over the arrivals after the first 20 and before the last 20, and gives the slowest stream of the slowest round and the slowest atomic round. In the latency run the worst case is 7 cycles with up to four competing releases and three streams writing at the port, and 4 without competition. The read release rate misses its goal, as given under Release rate.
 
 Clocks
 ------
@@ -558,7 +558,7 @@ We store states with each slice's counters turned back by its ack count, which i
 Open points
 -----------
 
-- The saturated read release rate is exactly the required 0.5 per stream, with no margin. The sign-off bench run of the routed level's full sign-off measured 0.500 for the slowest stream, and an earlier one 0.498. Over seeds 1 to 8 the slowest stream gave 0.500 on five seeds and 0.498 on three, where a single cycle lost to a port collision in the window shows.
+- The saturated read release rate misses the required 0.5 per stream in a window in which a release held at its slice port is not made up (see Release rate).
 - The first placement missed setup by 43.8 ps at SS with ideal clocks, in a loop between the ingress pin slots and the token stage's ready. Timing repair after the clock tree closed it by sizing (+1.8 ps with placement parasitics), so the RTL was not changed.
 - Insertion delay is 555.6 ps at SS on the routed level of the current RTL with its extracted wires (499.2 ps on the first clock tree database with placement parasitics), against 350 ps. The gated subtrees below the clock gates and the delay buffers that balanced the rest against them set it (runs, Clock tree; Detailed route and sign-off of the changed RTL). With the gates moved two levels up the tree and no delay buffers, the routed level reads 419.1 ps at SS on its extracted wires (mean 350.7 ps), still over the limit (runs, Clock gates higher in the tree). With one leaf driver per cluster of clock pins (see Clocks), the routed level reads 352.0 ps at SS on its extracted wires (mean 308.5 ps), 2.0 ps over the limit, against 308.6 ps at the clock tree stage (runs, Clock leaf drivers). Most of the rise is the trunk wires that the detailed route laid on M2 to M5. The timing ECO sizes up the leaf drivers under the latest branches by one step, and that final database read 348.3 ps (mean 309.5 ps), within the limit (runs, Timing ECO on the leaf driver tree's routed level). With the trunks routed ahead of the signal nets and held as special wires during each later route, the routed level reads 348.4 ps at SS on the ECO's extraction, and the final database 348.7 ps (mean 300.5 ps) on its views' SPEF (runs, Clock trunks routed ahead of the signal nets); held as special nets instead, whose wires the router did not keep its spacing to, the same trunks read 365.6 ps.
 - On the builder's balanced tree the clock gates were clocked about 200 ps before the registers that compute their enables, so their enable paths were the tightest setup paths. Repair on the global route's parasitics met setup with 0.7 ps to spare (runs, table row 7), and the release loop into the order queues' head clock gates was the worst path before it.

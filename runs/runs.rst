@@ -63,3 +63,5 @@ Row 24 is the third trunk attempt, the trunk route stage now in the chain (commi
 Rows 25 to 27 are the route chain with the trunk stage and the trunks held during each detailed route (commits 20e6a94 and f34c390, 12 threads; runs, Clock trunks routed ahead of the signal nets). (19) Slack from the timing ECO's extraction of the routed level, SS and FF. (20) Slack from the ECO's own repair; the router's count after its eighth pass, which the reroute stage took to 0. (21) Sign-off's slack and cell area; SIGNOFF FAIL on routing, DRC and LVS (signal wires too close to the held trunks), clocks, rebuilt and faults. The rule report passed on its final database. The flow's route chain went back to rows 19 to 22.
 
 Rows 28 to 30 are the route chain with the trunks held as special wires, fenced on M6 and M7, during each detailed route (commit 806fd57 and the commits that follow it, 12 threads; runs, Clock trunks routed ahead of the signal nets), from the trunk stage's database of rows 25 to 27. (22) Slack from the timing ECO's extraction of the routed level, SS and FF; the router's count after its ninth pass. (23) Slack from the ECO's own repair; the router's count after its eighth pass, which the reroute stage took to 0 in its first round. (24) Sign-off's slack (func at SS, and hold at FF in both modes), from ``make signoff`` stopped after its rtl stage; DRC failed on 10 corner-to-corner spacing misses on M3 in its sampled windows, and LVS passed. The ECO with the hold and corner fixes that follow had not been signed off when this table was written.
+
+The release run's measurement over 40 rounds is a testbench run without layout figures, so it has no row here (runs, Read release rate over many rounds).

@@ -1304,9 +1304,16 @@ module yacuiba_iou_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
-  // Reads and then atomics whose snapshots are already reached.
+  // Reads and then atomics whose snapshots are already reached, in rounds. A port
+  // collision costs a saturated stream a cycle in some rounds only, so the figures
+  // are the slowest stream and the slowest atomic round over all of them.
+  int release_rounds = 40;
+
   task automatic test_release();
     real slowest;
+    real atomic_slowest;
+    int slow_rounds;
+    void'($value$plusargs("release_rounds=%d", release_rounds));
     receivers(16, 2, 1, 3, 3);
     bring_up();
     set_enable(4'hF);
@@ -1314,26 +1321,50 @@ module yacuiba_iou_tb;
       push_writes(stream, 3, ANY_SLICE, 16);
     wait_traffic(3000, "writes before the reads");
 
-    for (int stream = 0; stream < 4; stream++)
-      ordered_arrivals[stream].delete();
-    for (int stream = 0; stream < 4; stream++)
-      push_reads(stream, 160, ANY_SLICE);
-    wait_traffic(3000, "reads");
     slowest = 1.0;
-    for (int stream = 0; stream < 4; stream++) begin
-      real stream_rate;
-      stream_rate = steady_rate(ordered_arrivals[stream], 20);
-      $display("release: stream %0d %.3f reads per cycle", stream, stream_rate);
-      if (stream_rate < slowest)
-        slowest = stream_rate;
-    end
-    $display("FIGURE release_rate %.3f", slowest);
+    atomic_slowest = 1.0;
+    slow_rounds = 0;
+    for (int round = 0; round < release_rounds; round++) begin
+      real round_slowest;
+      real atomic_rate;
+      int slow_stream;
 
-    atomic_arrivals.delete();
-    for (int stream = 0; stream < 4; stream++)
-      push_atomics(stream, 40, ANY_SLICE);
-    wait_traffic(3000, "atomics");
-    $display("FIGURE atomic_release_rate %.3f", steady_rate(atomic_arrivals, 16));
+      // reads
+      for (int stream = 0; stream < 4; stream++)
+        ordered_arrivals[stream].delete();
+      for (int stream = 0; stream < 4; stream++)
+        push_reads(stream, 160, ANY_SLICE);
+      wait_traffic(3000, "reads");
+      round_slowest = 1.0;
+      slow_stream = 0;
+      for (int stream = 0; stream < 4; stream++) begin
+        real stream_rate;
+        stream_rate = steady_rate(ordered_arrivals[stream], 20);
+        if (stream_rate < round_slowest) begin
+          round_slowest = stream_rate;
+          slow_stream = stream;
+        end
+      end
+      if (round_slowest < 0.5)
+        slow_rounds++;
+      if (round_slowest < slowest)
+        slowest = round_slowest;
+
+      // atomics
+      atomic_arrivals.delete();
+      for (int stream = 0; stream < 4; stream++)
+        push_atomics(stream, 40, ANY_SLICE);
+      wait_traffic(3000, "atomics");
+      atomic_rate = steady_rate(atomic_arrivals, 16);
+      if (atomic_rate < atomic_slowest)
+        atomic_slowest = atomic_rate;
+      $display("release round %0d: slowest stream %0d at %.4f reads per cycle, atomics %.4f per cycle", round,
+               slow_stream, round_slowest, atomic_rate);
+    end
+
+    $display("release: %0d of %0d rounds below 0.5 reads per cycle", slow_rounds, release_rounds);
+    $display("FIGURE release_rate %.4f", slowest);
+    $display("FIGURE atomic_release_rate %.4f", atomic_slowest);
     check_end_registers();
   endtask
 

@@ -10,7 +10,7 @@ The design is **not signed off**. The flow runs from RTL to a routed GDS and the
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained write intake, uniform hash, 256 B granule | at least 3.5 beats per cycle | 3.72 | testbench workload run, sign-off bench stage |
-| Read releases per stream, snapshots reached | at least 0.5 per cycle | 0.500, exactly at the limit | testbench release run, sign-off bench stage |
+| Read releases per stream, snapshots reached | at least 0.5 per cycle | 0.498, missed (slowest stream of 40 rounds; a release held a cycle at its slice port is not always made up, see Status) | testbench release run, sign-off bench stage of the current testbench |
 | Acknowledgment to released request | at most 7 cycles | 7 | testbench latency run, sign-off bench stage |
 | Planned size | 85,880 cells at TOKEN_WIDTH 6, macros included | 85,815 standard cells and 9 macros, current RTL | runs: First synthesis and the token width; sign-off size check, current flow |
 | TOKEN_WIDTH | 6 to 8 | 6 | runs: First synthesis and the token width |
@@ -74,12 +74,12 @@ Each flow stage reruns when the content of its inputs changes. build/ is kept ou
 
 ## Status
 
-signoff/pending is empty, since the rule report now passes on the current route chain's final database; the failures of that chain's first sign-off below are not pending items, and a sign-off of the current flow would report them as failures until a run shows them fixed. The table above comes from the flow's `make signoff` at commit 58600c1 (runs: Timing ECO on the leaf driver tree's routed level), whose route chain laid 3,098 clock trunk shapes below M6.
+signoff/pending lists one item, the read release rate. Its release run measures the slowest stream over 40 rounds of 160 reads per stream and reads 0.498 (119 reads in 239 cycles) on sign-off's seed, below the 0.5 per cycle of the requirements, and 0.498 or 0.496 on every one of seeds 1 to 100 (runs: Read release rate over many rounds). Once a stream's ordering queue has backed up, its single-ported memories have no spare cycle, so a release held a cycle at its slice port is made up only when the head FIFO already holds the next read (specification, Release rate). The rule report's rows are gone, since it passes on the current route chain's final database; the failures of that chain's first sign-off below are not pending items, and a sign-off of the current flow would report them as failures until a run shows them fixed. The table above comes from the flow's `make signoff` at commit 58600c1 (runs: Timing ECO on the leaf driver tree's routed level), whose route chain laid 3,098 clock trunk shapes below M6.
 
 The current route chain (runs: Clock trunks routed ahead of the signal nets, section "Trunks held as special wires"): the trunk stage routes every clock trunk on M6 and M7 with a via stack to each pin; each later detailed route holds the trunks as special wires, with obstructions one spacing wider around their M6 and M7 shapes so that signal wires keep double spacing, and gives them their wires back after. The main route ended at 0 markers in 9 passes, and no signal shape on M6 or M7 lies within 64 nm of a trunk. The timing ECO changes leaf nets only: the two leaves over the clock pin slew threshold each hand 8 of their 24 pins to copies of their gate, and one leaf driver is sized up in place. On that level's final database the rule report passes (0 trunk shapes off M6 and M7, 280 trunks) and the clock report reads 348.7 ps at SS (mean 300.5 ps). Its `make signoff` (commit a0ca060, stopped after its rtl stage) passed lock, rebuilt, size, structure, design, bench, equivalence, coverage, crossings, mutants, LVS, gate-level simulation, grid, placement, power, parasitics, electrical, corners and RTL match, with setup +15.0 ps; it failed DRC on 10 corner-to-corner misses on M3 between trunk via metal and signal wires (sampled windows), and hold by 2.5 ps at 2 shift endpoints into a clock pin that the ECO moved. Sign-off's routing and clocks checks run alone on the same database: clocks passed (16 of 16, clock pin slew within 60 ps at TT), and routing failed on 40 corner-spacing pairs between trunks and signal nets (34 on M3, 5 on M4, 1 on M5). The ECO now gives moved clock pins 15 ps more hold uncertainty for its repair (not yet read by sign-off), and its reroute routes again the signal nets at a trunk corner (104 on that database); about half come back with a corner, so the corner spacing to the trunks stays open: both a rule of twice the spacing on those nets and obstructions around the trunks' M2 to M5 shapes made the route stop on pins without an access point. IR drop and the planted rule faults have not run on this route chain.
 
 - Closed: the RTL at full size, the testbench (twelve runs), coverage, the ordering models, the reference model, the floorplan, power grid, scan, clock tree, routing and finishing scripts, the crossings listed for sign-off, and the project's own checks (scan shift, four-state reset, layout rules, clock, floorplan).
-- Passed in that run: goals, lock, rebuilt, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), slack, electrical, clocks, power, IR drop, parasitics, macros, corners, routing and the constraint checks (sdc, constrained, exceptions); antenna has no rules in the kit. Its figures are recorded in runs/signoff.csv. The project's own checks in the same run: scan shift (16 chains, 20,583 flops), four-state reset and the floorplan report pass; the clock report passes (348.3 ps); the rule report fails on clock trunk wires below M6.
+- Passed in that run: goals (its release run measured one window and read 0.500), lock, rebuilt, size, structure, design, bench, coverage, crossings, mutants, equivalence, RTL match, grid, placement, gate-level simulation (24 of 24, synthesized and final netlists), LVS, DRC (sampled windows), slack, electrical, clocks, power, IR drop, parasitics, macros, corners, routing and the constraint checks (sdc, constrained, exceptions); antenna has no rules in the kit. Its figures are recorded in runs/signoff.csv. The project's own checks in the same run: scan shift (16 chains, 20,583 flops), four-state reset and the floorplan report pass; the clock report passes (348.3 ps); the rule report fails on clock trunk wires below M6.
 - Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic (sign-off's mutants check, first on the testbench of commit 71260d8 and again in that run). The last survivor, the ring node's response synchronizer with its first stage on the inverted clock, is now caught by the testbench's check of the ring response time that the interface states.
 - The testbench with the interface's notes on write lengths, `ERROR` events, the ring response time and credits passed sign-off's lock, design, bench, coverage and mutants stages (`--only`, 2 threads): 12 of 12 runs, 98.6% of lines and 97.7% of branches, and 30 of 30 and 20 of 20 mutants caught. Outside sign-off, the errors, ring, credits, mixed, core_reset and ring_reset runs passed from seeds 1 to 10, and credits from seeds 1 to 20. Gate-level simulation has not run on this testbench.
 - Known testbench weaknesses:
