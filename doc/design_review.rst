@@ -45,7 +45,7 @@ The plan was reviewed before design work began, by reviewers who had no part in 
    * - 7
      - The block and the slice receivers leave a core reset on different edges. Initial credits are lost, or credits still in the return path are counted before the receiver sends its full set again.
      - high
-     - ``sliceNN_req_link_up`` is low in reset and for 8 cycles after it. Receivers return initial credits only once it is high, and the block ignores credits and acknowledgments while it is low.
+     - ``sliceNN_req_link_up`` is low in reset and for some cycles after it, as the Yacuiba-IOU interface, Link up and core reset, gives. Receivers return initial credits only once it is high, and the block ignores credits and acknowledgments while it is low.
      - core_reset run
    * - 8
      - At the 256 B granule a write is one 16-beat piece, and 8 credits against a 14-cycle credit loop give 2.8 to 3.4 beats per cycle, below 3.5.

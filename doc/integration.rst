@@ -183,13 +183,13 @@ Both resets are active low. Each is asserted asynchronously and released through
 
 1. Run ``clk`` and ``ring_clk`` with ``rst_n`` and ``ring_rst_n`` low, and ``scan_en`` and ``test_mode`` low.
 2. Raise ``ring_rst_n``. The ring node then answers frames addressed to it, and it forwarded earlier ones unanswered.
-3. Raise ``rst_n``. Each ``sliceNN_req_link_up`` rises 8 cycles after the internal release. Until then the block sends nothing and ignores credits and acknowledgments.
+3. Raise ``rst_n``. Each ``sliceNN_req_link_up`` rises at the edge given in the Yacuiba-IOU interface, Link up and core reset. Until then the block sends nothing and ignores credits and acknowledgments.
 4. Each slice receiver sees link up and returns its initial credits, 16 to 31 of them at one per cycle at most.
 5. The ring master writes ``INTERLEAVE`` if the granule or hash select is to differ from its reset value, and then ``STREAM_ENABLE``. Each enabled stream then raises ``ingressK_ready`` when it has room.
 
 The two resets are independent. Taken in another order, an access that reaches the core while it is still in reset is answered with status 2, and one that reaches the ring node in its reset comes back unanswered, and in both cases the master retries it.
 
-A core reset in operation drops every queue and credit at once, so the fabric must discard the requests in flight, and the block must be taken through steps 3 to 5 again. A ring reset in operation leaves core traffic and the configuration alone. ``test_mode`` bypasses both synchronizers and must stay low in functional use. The Yacuiba-IOU interface, Resets, gives what each reset does at the pins.
+A core reset in operation drops every queue and credit at once, so the fabric must discard the requests in flight, and the block must be taken through steps 3 to 5 again. A ring reset in operation leaves core traffic and the configuration alone. If the ``clk`` period is more than half the ``ring_clk`` period, the ring master must then hold back its first request to the block, as the Yacuiba-IOU interface, Resets, gives. ``test_mode`` bypasses both synchronizers and must stay low in functional use. The Yacuiba-IOU interface, Resets, gives what each reset does at the pins.
 
 Configuration ring
 ------------------

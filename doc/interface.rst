@@ -82,7 +82,7 @@ The length of a posted write is never read. The block ends a write at its beat w
 Ingress protocol
 ----------------
 
-A beat transfers when ``ingressK_valid`` and ``ingressK_ready`` are both high at a rising edge of ``clk``. Once the transmitter raises valid it must hold the beat until it is taken. ``ingressK_ready`` comes from a register and does not depend on the same cycle's valid. It is low while the stream is disabled (``STREAM_ENABLE``), while the core is in reset, and while the stream's storage is full. Clearing a stream's enable bit takes effect at once, also in the middle of a request. The rest of that request is taken when the stream is enabled again.
+A beat transfers when ``ingressK_valid`` and ``ingressK_ready`` are both high at a rising edge of ``clk``. Once the transmitter raises valid it must hold the beat until it is taken. ``ingressK_ready`` comes from a register and does not depend on the same cycle's valid. It is low while the stream is disabled (``STREAM_ENABLE``), while the core is in reset, and while the stream's storage is full. After a write that clears a stream's enable bit at edge a (the edge at which the core makes the access, see Response time), a beat can still be taken at edge a + 1, and ``ingressK_ready`` is low from edge a + 2. This also holds in the middle of a request, and the rest of that request is taken when the stream is enabled again.
 
 The peak intake is one beat per stream per cycle.
 
@@ -91,7 +91,7 @@ Splitting and hashing
 
 Writes are cut into pieces at interleave granule boundaries. The granule is G = 64 << g bytes, with g from ``INTERLEAVE.granule`` (0 to 6, so 64 B to 4 KiB). A beat starts a piece if it is the first beat of its request or A mod G = 0, and ends a piece if it has ``last`` set or (A + 16) mod G = 0.
 
-Every beat goes to slice ``s = H(A >> (6 + g))``. Let L be the 40 bits ``(A >> (6 + g))[39:0]``. With ``INTERLEAVE.hash_select`` = 0, ``s`` is the XOR of the ten 4-bit groups of L. With ``hash_select`` = 1, ``s = L[3:0]``.
+Every beat goes to slice ``s = H(A >> (6 + g))``, except the second beat of a 128-bit compare-and-swap, which goes to the slice of its first beat. Let L be the 40 bits ``(A >> (6 + g))[39:0]``. With ``INTERLEAVE.hash_select`` = 0, ``s`` is the XOR of the ten 4-bit groups of L. With ``hash_select`` = 1, ``s = L[3:0]``.
 
 The granule and hash select are taken once per request, at its first beat, and kept for its remaining beats. Reads and atomics use the same mapping, so a read reaches the slice that holds the bytes written at its address.
 
@@ -127,14 +127,14 @@ An acknowledgment is counted only when something is outstanding for that stream 
 Credits
 ~~~~~~~
 
-Every beat at a slice port costs one credit. Each port keeps a 5-bit credit counter, zero after a core reset. A receiver must hold a buffer of 16 to 31 beats and, once ``sliceNN_req_link_up`` is high, return that many initial credits, one per cycle at most, followed by one credit for every beat it frees. 16 credits are needed to cover the credit loop at full rate. A credit that arrives while the counter is at 31 is dropped and latched in ``ERROR``.
+Every beat at a slice port costs one credit. Each port keeps a 5-bit credit counter, zero after a core reset. A receiver must hold a buffer of 16 to 31 beats and, once ``sliceNN_req_link_up`` is high, return that many initial credits, one per cycle at most, followed by one credit for every beat it frees. It must free each beat, and return its credit, without waiting for the rest of the beat's piece, because the pieces of several streams are interleaved at one port and together can need more than its buffer. 16 credits are needed to cover the credit loop at full rate. A credit that arrives while the counter is at 31 is dropped and latched in ``ERROR``.
 
 A port with beats waiting goes on sending until it has used every credit it holds, but this interface gives no bound on how soon. A stream keeps its write beats for all 16 ports in one buffer, and beats waiting at a port without credits (or at a slow receiver) can fill it. The stream then takes no further beat, for any port, until that port gets credits back.
 
 Link up and core reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``sliceNN_req_link_up`` is low while the core is in reset and for 8 cycles after the internal reset is released, then high. While it is low the block sends no beat and ignores ``sliceNN_credit`` and ``sliceNN_ack_*``. The fabric discards requests in flight when the core reset is asserted, so no acknowledgment of a piece sent before a core reset may arrive after it.
+``sliceNN_req_link_up`` is low while the core is in reset and after it, and is first sampled high at the 11th rising edge of ``clk`` after ``rst_n`` rises, nine edges after the internal reset is released. While it is low the block sends no beat and ignores ``sliceNN_credit`` and ``sliceNN_ack_*``. Credits and acknowledgments sampled from that 11th edge on are counted. The fabric discards requests in flight when the core reset is asserted, so no acknowledgment of a piece sent before a core reset may arrive after it.
 
 Ordering
 --------
@@ -164,7 +164,13 @@ Ring write to ``INTERLEAVE`` against traffic             refused unless every st
 Latency and throughput
 ----------------------
 
-From an acknowledgment sampled at the pins at edge n, the read or atomic that it releases is sampled at its slice pins no later than edge n + 7, when the port has a credit and at most three other streams have released requests for that port. Without competition it takes 4 cycles. The bound does not hold for a read that waited while 2^W or more later writes of its stream went to one slice: its snapshot of that slice then reads as not reached once it reaches the head, and it leaves only when the later writes to that slice are acknowledged up to the 2^W-th one after it. Order is kept either way. The bound also covers only the first read that an acknowledgment releases. Reads of the same stream released by that acknowledgment behind it follow at one per cycle from the head FIFO, or one per two cycles from the ordering memory. With uniformly hashed posted writes on all four streams at the 256 B granule, receivers with 16 credits and a credit loop of 14 cycles, the block accepts at least 3.5 beats per cycle. Each stream can release one read every two cycles when its snapshots have been reached. Once its ordering queue has backed up, a cycle in which its release is held at the slice port, for example behind another stream's request, can be lost, so the stream can fall below that rate (Yacuiba-IOU specification, Release rate). Single-beat atomics release at 0.5 per cycle for the block, and 128-bit compare-and-swaps at 0.25, because every operand beat needs one write and one read of the shared operand memory. A stream holds at most 16 operand beats.
+From an acknowledgment sampled at the pins at edge n, the read or atomic that it releases is sampled at its slice pins no later than edge n + 7, when the port has credits (see below) and at most three other streams have released requests for that port. Without competition it takes 4 cycles.
+
+The bound applies to a read taken at the ingress pins at edge n - 3 or earlier, to a single-beat atomic taken at edge n - 5 or earlier, and to a 128-bit compare-and-swap whose first beat was taken at edge n - 7 or earlier and whose second beat at edge n - 5 or earlier. For an atomic, no other stream's atomic may wait for the operand memory in that time. The request must also have been taken after the last beat of every older read and atomic of its stream was sampled at a slice port, because a request that waited behind them in the ordering memory can reach the head FIFO after the acknowledgment. The credits that count are those sampled at the port's ``sliceNN_credit`` pin up to edge n, less one for each beat sampled at the port up to edge n + 3. The bound needs one of them for the request and one for each beat granted to another stream ahead of it, so four always suffice.
+
+The bound does not hold for a read that waited while 2^W or more later writes of its stream went to one slice: its snapshot of that slice then reads as not reached once it reaches the head, and it leaves only when the later writes to that slice are acknowledged up to the 2^W-th one after it. Order is kept either way. The bound also covers only the first read that an acknowledgment releases. Reads of the same stream released by that acknowledgment behind it follow at one per cycle from the head FIFO, or one per two cycles from the ordering memory.
+
+With posted writes of 16 beats on all four streams at the 256 B granule, each write's 256 B-aligned address drawn uniformly at random, receivers with 16 credits and a credit loop of 14 cycles, the block accepts at least 3.5 beats per cycle, averaged over 8,000 cycles of steady traffic. Each stream can release one read every two cycles when its snapshots have been reached. Once its ordering queue has backed up, a cycle in which its release is held at the slice port, for example behind another stream's request, can be lost, so the stream can fall below that rate (Yacuiba-IOU specification, Release rate). Single-beat atomics release at 0.5 per cycle for the block, and 128-bit compare-and-swaps at 0.25, because every operand beat needs one write and one read of the shared operand memory. A stream holds up to 16 operand beats in the operand memory, besides one in its gather register, two in its beat registers and up to three in its ingress registers.
 
 Configuration ring
 ------------------
@@ -182,7 +188,7 @@ Word   Contents
 
 Every word passes through the node's forwarding register, one cycle from ``ring_in`` to ``ring_out``. A request frame with a hop count of zero is taken by the node at its first word and not forwarded, and ``ring_out_valid`` is low for its words. A taken frame that ends short is dropped and makes no access. Any other request is forwarded with its hop count decremented (modulo 256), and so is a request with a hop count of zero that arrives while the node is still busy with an earlier one. A response is forwarded unchanged.
 
-The node answers a request it has taken with one response frame: word 0 with the response bit, the write bit of the request, the status and a hop count of zero; word 1 the address; words 2 and 3 the register value for a read with status 0, and otherwise the request's data words. The response starts in a cycle in which the node forwards nothing, and its four words go out back to back, as given under Response time. The ring master keeps one request in flight on the ring.
+The node answers a request it has taken with one response frame: word 0 with the response bit, the write bit of the request, the status and a hop count of zero; word 1 the address; words 2 and 3 the register value for a read with status 0, zero for a read with status 1, and otherwise the request's data words. The response starts in a cycle in which the node forwards nothing, and its four words go out back to back, as given under Response time. The ring master keeps one request in flight on the ring.
 
 ============  ==================================================================
 Status        Meaning
@@ -197,25 +203,25 @@ Status        Meaning
 Response time
 ~~~~~~~~~~~~~
 
-Let edge k be the rising edge of ``ring_clk`` at which the node samples the last word of a request that it has taken, with the core out of reset. The request reaches the core through a two-flop synchronizer, and the core raises its acknowledge at the fourth rising edge of ``clk`` after edge k. The acknowledge returns through a two-flop synchronizer in the ring domain. Let edge m be the first rising edge of ``ring_clk`` after the acknowledge rises. From edge m + 3 on, the node sends word 0 at the first edge e at which it samples ``ring_in_valid`` low. The next node samples word 0 at edge e + 1 and words 1 to 3 at edges e + 2 to e + 4. Words sampled from ``ring_in`` at edges e + 1 to e + 3 are discarded, and the words before and after them are forwarded as usual.
+Let edge k be the rising edge of ``ring_clk`` at which the node samples the last word of a request that it has taken, with the core out of reset. The request reaches the core through a two-flop synchronizer, and the core raises its acknowledge at the fourth rising edge of ``clk`` after edge k. The core makes the access at that edge, called edge a in this note. A read takes the register's value at edge a, and a write takes effect at edge a. The acknowledge returns through a two-flop synchronizer in the ring domain. Let edge m be the first rising edge of ``ring_clk`` after the acknowledge rises. From edge m + 3 on, the node sends word 0 at the first edge e at which it samples ``ring_in_valid`` low. The next node samples word 0 at edge e + 1 and words 1 to 3 at edges e + 2 to e + 4. Words sampled from ``ring_in`` at edges e + 1 to e + 3 are discarded, and the words before and after them are forwarded as usual.
 
 - With ``clk`` at 850 MHz, four ``clk`` periods are less than half a ``ring_clk`` period, so m = k + 1. With ``ring_in_valid`` low from edge k + 1 on, word 0 is sampled at edge k + 5, neither earlier nor later.
-- At any clock ratio, m - k is at least 1 + floor(3 T_clk / T_ring) and at most 1 + floor(4 T_clk / T_ring), where T_clk and T_ring are the clock periods.
+- At any clock ratio, m - k is at least 1 + floor(3 T_clk / T_ring) and at most 1 + floor(4 T_clk / T_ring), where T_clk and T_ring are the clock periods. After a ring reset this holds only within the limit given under Resets.
 - A synchronizer whose input changes inside its setup and hold window can resolve one edge late. The acknowledge can then rise one ``clk`` edge later and edge m come one ``ring_clk`` edge later than the rule gives. At 850 MHz this cannot move m. In a simulation with ideal clocks, an edge at the same instant as the change may fall on either side.
 - The rule holds when edge k comes more than four ``clk`` periods after the edge at which word 0 of the node's previous response was sampled. A request that comes sooner may first wait for the previous access's acknowledge to fall. Because a new request can end no sooner than six ``ring_clk`` periods after that word 0, this needs a ``clk`` period of at least 1.5 ``ring_clk`` periods.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. With ``test_mode`` high the synchronizers are bypassed.
+Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. The internal reset is released at the second rising edge of its clock after the pin rises, or at the third if the synchronizer resolves late, and the edge counts in this note assume the second. With ``test_mode`` high the synchronizers are bypassed.
 
 Core reset (``rst_n``) alone:
 
 - clears every queue, counter and credit, the configuration registers (to the reset values below) and ``ERROR``;
 - from the moment it is asserted, ``ingressK_ready``, ``sliceNN_req_valid`` and ``sliceNN_req_link_up`` are low, and acknowledgments and credits are ignored;
 - a beat held on an ingress port through the reset is taken after it as the first beat of a new request, which ends at the first beat from the held one on that has ``last`` set. The part of the old request taken before the reset is lost with the queues, so a compare-and-swap cut by the reset can reach its slice as its second beat alone;
-- after it, every stream stays disabled until it is enabled over the ring, and the links come up 8 cycles after the internal release;
-- a ring access during it is answered with status 2 and does not hang.
+- after it, every stream stays disabled until it is enabled over the ring, and the links come up as given under Link up and core reset;
+- a ring access during it is answered with status 2 and does not hang. An access whose last word is sampled at or after the third ``ring_clk`` edge following the third ``clk`` edge after ``rst_n`` rises is not answered with status 2, as long as the node had sent its response to every earlier access before ``rst_n`` rose.
 
 Ring reset (``ring_rst_n``) alone:
 
@@ -223,6 +229,8 @@ Ring reset (``ring_rst_n``) alone:
 - leaves the forwarding register running, so words pass from ``ring_in`` to ``ring_out`` and none is dropped by the node;
 - forwards a request frame for this node unanswered, with its hop count decremented like any other. The master sees its request come back and retries it. This also holds for a frame whose first word arrives within two ``ring_clk`` edges after ``ring_rst_n`` rises;
 - leaves core traffic and the configuration unchanged. A write caught by the ring reset is done once or not at all. A retry repeats it, which is harmless for every register except ``ERROR``, where a repeated clear can also clear an event latched in between.
+
+The core can still carry out an access that the ring reset cut, and raise and drop its acknowledge for it. Let edge r be the first rising edge of ``ring_clk`` after ``ring_rst_n`` rises. That acknowledge rises less than 4 T_clk after edge r, and the node waits for it to fall only if it sees it high when it samples the last word of its next request. The next request for this node is answered as under Response time when its last word is sampled more than 4 T_clk + 3 T_ring after edge r. These figures allow each synchronizer to resolve one edge late. A request that ends sooner can get the status and read value of the cut access as its answer, and it may not be carried out. The earliest request that the node can take ends five ``ring_clk`` periods after edge r, so with a ``clk`` period below half the ``ring_clk`` period, as at 850 MHz, every request meets the limit. With a slower ``clk`` the master must delay its first request to this node.
 
 Registers
 ---------
@@ -239,12 +247,12 @@ Address  Name                Access  Fields (reset value)
 0x0004   ``ERROR``           RW1C    see below (0)
 =======  ==================  ======  =========================================================================
 
-A stream is drained when it holds no beat in its ingress registers and no beat of a partly received request, its write buffer, ordering queue, head FIFO, staging slots and operand registers are empty, and every issue count equals its acknowledged count. A write to ``INTERLEAVE`` while any stream is enabled or not drained is refused with status 3 and changes nothing. Before a granule change, software disables every stream and waits until ``STATUS`` shows all four drained.
+A stream is drained when it holds no beat in its ingress registers and no partly received request (one whose first beat was taken and whose last beat was not), its write buffer, ordering queue, head FIFO, staging slots and operand registers are empty, and every issue count equals its acknowledged count. A stream disabled inside a request stays not drained until it is enabled again and the request's last beat is taken, or until a core reset. A read of ``STATUS`` at edge a (see Response time) counts an acknowledgment sampled at the pins at edge a - 2 or earlier and a beat taken at the ingress pins at edge a - 1 or earlier, and neither one later. A write to ``INTERLEAVE`` while any stream is enabled or not drained is refused with status 3 and changes nothing. Before a granule change, software disables every stream and waits until ``STATUS`` shows all four drained.
 
-``ERROR`` latches the first event of each kind with its details, and each kind is kept and cleared on its own. Writing 1 to a kind's valid bit clears that kind. For each kind:
+``ERROR`` latches the first event of each kind with its details, and each kind is kept and cleared on its own. Writing 1 to a kind's valid bit clears that kind and its fields, which then read zero. For each kind:
 
 - While a kind is latched, later events of that kind are lost. Nothing counts them, and the clear does not bring them back.
-- An event in the cycle in which the clear takes effect is latched, so the kind reads valid again after the clear.
+- An event whose beat, acknowledgment or credit is sampled at the pins at edge n is latched at edge n + 2. A read at edge a (see Response time) shows the events up to edge a - 3, and a clear at edge a keeps the event of edge a - 2, so the kind reads valid again after the clear.
 - Of the events of one kind whose beats, acknowledgments or credits are sampled at one ``clk`` edge, the one with the lowest number is latched. For header errors that is the lowest stream. For dropped acknowledgments it is the lowest stream and, within that stream, the lowest slice, and the reason is that acknowledgment's. For credit errors it is the lowest port.
 
 ======  ====================================================================================
@@ -253,7 +261,7 @@ Bits    Field
 0       ack_error: an acknowledgment was dropped
 2:1     its stream
 6:3     its slice
-7       its reason: 0 token not the next expected, 1 nothing outstanding
+7       its reason: 1 nothing outstanding, whatever the token, 0 token not the next expected
 8       header_error: an illegal ingress beat was discarded
 10:9    its stream
 11      credit_error: a credit arrived with the counter at 31

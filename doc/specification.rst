@@ -131,7 +131,7 @@ Credits and link up
 
 Each port has a 5-bit credit counter, zero after a core reset, with a registered flag beside it that says a credit is available, so the grant does not wait for a compare of the count. The late accept only chooses between two counts prepared from the registers. A credit that arrives with the counter at 31 is dropped, even when a beat leaves in the same cycle, and latched as a credit error with the lowest such port.
 
-The link-up flag is low in a core reset and rises after the 8th edge with the internal reset high. Credits and ``ack_valid`` are ANDed with it before their pin registers, so the order queues never see an acknowledgment while the link is down. Receivers hold 16 to 31 beats and return that many initial credits once ``sliceNN_req_link_up`` is high. The credit loop is about 14 cycles (about 4 in the block and the rest in the fabric), which is why a receiver must grant at least 16 credits.
+The link-up flag is low in a core reset and is loaded high at the 8th edge at which the internal reset is sampled high. The Yacuiba-IOU interface, Link up and core reset, gives the edge at the pins. Credits and ``ack_valid`` are ANDed with it before their pin registers, so the order queues never see an acknowledgment while the link is down. Receivers hold 16 to 31 beats and return that many initial credits once ``sliceNN_req_link_up`` is high. The credit loop is about 14 cycles (about 4 in the block and the rest in the fabric), which is why a receiver must grant at least 16 credits.
 
 Tokens
 ------
@@ -259,7 +259,7 @@ Cycle  Step
 4      request valid at the slice pins
 =====  =====================================================================================
 
-The limit of 7 cycles leaves three cycles at the port, in which three grants to other streams can be accepted. The bound needs a credit at the port and no earlier released request of the stream still waiting. A cycle in which another stream declines its grant at this port counts as one of the three, because the pointer then moves past it. There is no spare cycle. A register stage added to this path for placement would break the limit unless the arbitration changes with it.
+The limit of 7 cycles leaves three cycles at the port, in which three grants to other streams can be accepted. The Yacuiba-IOU interface, Latency and throughput, gives the requests and credits that the bound covers. A cycle in which another stream declines its grant at this port counts as one of the three, because the pointer then moves past it. There is no spare cycle. A register stage added to this path for placement would break the limit unless the arbitration changes with it.
 
 Throughput
 ----------
@@ -280,7 +280,7 @@ Figure                                 Goal                            Run      
 ``bench_atomic_release_rate``          reported, bound 0.5 (block)     release    0.506
 =====================================  ==============================  =========  ========
 
-The workload run sends 110 writes of 16 beats per stream at the 256 B granule over a 1,400-cycle window. The release run sends 160 reads per stream and then 40 atomics per stream, all with their snapshots reached, in each of 40 rounds. It measures each stream over the arrivals after the first 20 and before the last 20, and gives the slowest stream of the slowest round and the slowest atomic round. In the latency run the worst case is 7 cycles with up to four competing releases and three streams writing at the port, and 4 without competition. The read release rate misses its goal, as given under Release rate.
+The workload run sends 110 writes of 16 beats per stream at the 256 B granule over a 1,400-cycle window. That window is shorter than the 8,000 cycles over which the Yacuiba-IOU interface, Latency and throughput, states the write figure, and a run can read below 3.5 on it. The release run sends 160 reads per stream and then 40 atomics per stream, all with their snapshots reached, in each of 40 rounds. It measures each stream over the arrivals after the first 20 and before the last 20, and gives the slowest stream of the slowest round and the slowest atomic round. In the latency run the worst case is 7 cycles with up to four competing releases and three streams writing at the port, and 4 without competition. The read release rate misses its goal, as given under Release rate.
 
 Clocks
 ------
@@ -339,14 +339,16 @@ An access crosses by a four-phase level handshake with two-flop synchronizers (`
 
 With the core at 850 MHz the acknowledge reaches the node within two ring edges, so the first response word is loaded into ``ring_out`` at the fourth ring edge after word 3 is taken.
 
-The core's reset state reaches the node as ``core_ready``, synchronized together with the acknowledge. ``core_ready`` is low in a core reset and rises only after ``iou_config`` has seen the request low, so a request raised before the reset is not carried out after it. While ``core_ready`` is low the node answers status 2, either at once (one ring cycle) when the frame arrives, or by abandoning a waiting request. An access that arrives just after a core reset may therefore still be answered with status 2, and the master retries it. After a ring reset a new request waits until a stale acknowledge from before the reset has fallen.
+The core's reset state reaches the node as ``core_ready``, synchronized together with the acknowledge. ``core_ready`` is low in a core reset and rises only after ``iou_config`` has seen the request low, so a request raised before the reset is not carried out after it. While ``core_ready`` is low the node answers status 2, either at once (one ring cycle) when the frame arrives, or by abandoning a waiting request. An access that arrives just after a core reset may therefore still be answered with status 2, and the master retries it. The Yacuiba-IOU interface, Resets, gives the edge from which this no longer happens.
+
+After a ring reset the core can still raise and drop the acknowledge of an access that the reset cut. The node looks at the acknowledge only when the last word of its next request arrives, and waits in its drain state while it is high then. An acknowledge that rises later is taken as the answer to the new request, so with a slow ``clk`` the master must not address the node too soon after a ring reset. The limit is given in the Yacuiba-IOU interface, Resets.
 
 Interleave changes
 ~~~~~~~~~~~~~~~~~~
 
 The interleave granule and the hash select are latched by each request at its first beat. A ring write to ``INTERLEAVE`` is refused with status 3 unless all four streams are disabled and drained. A stream is drained when:
 
-- its ingress unit holds no beat and no partly received request,
+- its ingress unit holds no beat and no request whose first beat was taken and whose last beat was not,
 - its write buffer is empty,
 - its token stage has no event in its register and no marker outstanding,
 - its ordering queue, head FIFO, staging slots and data phase are empty and each issue count equals its acknowledged count,
@@ -365,7 +367,7 @@ A core reset alone has these effects:
 
 - Queues, counters, credits, the configuration and ``ERROR`` are cleared.
 - From its assertion, ready, request valid and link up are low, and acknowledgments and credits at the pins are ignored.
-- Afterwards all streams stay disabled until they are enabled over the ring. Links come up 8 cycles after the internal release, and receivers return credits only then.
+- Afterwards all streams stay disabled until they are enabled over the ring. Links come up as the Yacuiba-IOU interface, Link up and core reset, gives, and receivers return credits only then.
 - The fabric discards requests in flight, so no acknowledgment of a piece sent before the reset arrives after it.
 - The ring node keeps forwarding and answers an access to the core with status 2.
 
@@ -375,7 +377,7 @@ A ring reset alone has these effects:
 - The forwarding register keeps running. Words pass from ``ring_in`` to ``ring_out`` and none is dropped. A frame for this node is forwarded unanswered, and the master retries it.
 - Core traffic and the configuration are untouched. A write caught by the reset is done once or not at all.
 
-The internal reset ends two edges after its pin rises. The first cycle after that is an ordinary cycle in that domain, and an access made in it is handled as in any later cycle, apart from the status 2 window described under Register access.
+The internal reset ends two edges after its pin rises. The first cycle after that is an ordinary cycle in that domain, and an access made in it is handled as in any later cycle, apart from the status 2 window and, with a slow ``clk``, the limit after a ring reset, both described under Register access.
 
 Scan and clock gating
 ---------------------

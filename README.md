@@ -9,7 +9,7 @@ The design is **not signed off**. The flow runs from RTL to a routed GDS and the
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained write intake, uniform hash, 256 B granule | at least 3.5 beats per cycle | 3.72 | testbench workload run, sign-off bench stage |
+| Sustained write intake, uniform hash, 256 B granule | at least 3.5 beats per cycle, over 8,000 cycles | 3.72 over the run's 1,400-cycle window, which is shorter than the interface's | testbench workload run, sign-off bench stage |
 | Read releases per stream, snapshots reached | at least 0.5 per cycle | 0.498, missed (slowest stream of 40 rounds; a release held a cycle at its slice port is not always made up, see Status) | testbench release run, sign-off bench stage of the current testbench |
 | Acknowledgment to released request | at most 7 cycles | 7 | testbench latency run, sign-off bench stage |
 | Planned size | 85,880 cells at TOKEN_WIDTH 6, macros included | 85,815 standard cells and 9 macros, current RTL | runs: First synthesis and the token width; sign-off size check, current flow |
@@ -83,7 +83,7 @@ The current route chain (runs: Clock trunks routed ahead of the signal nets, sec
 - Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic (sign-off's mutants check, first on the testbench of commit 71260d8 and again in that run). The last survivor, the ring node's response synchronizer with its first stage on the inverted clock, is now caught by the testbench's check of the ring response time that the interface states.
 - The testbench with the interface's notes on write lengths, `ERROR` events, the ring response time and credits passed sign-off's lock, design, bench, coverage and mutants stages (`--only`, 2 threads): 12 of 12 runs, 98.6% of lines and 97.7% of branches, and 30 of 30 and 20 of 20 mutants caught. Outside sign-off, the errors, ring, credits, mixed, core_reset and ring_reset runs passed from seeds 1 to 10, and credits from seeds 1 to 20. Gate-level simulation has not run on this testbench.
 - Known testbench weaknesses:
-  - An event in the cycle in which its kind's clear takes effect is not placed by the testbench, because that cycle moves with the phase of the two clocks. The interface's rule for it (the event is latched) is read from the RTL and not checked.
+  - An event at the edge at which its kind's clear takes effect is not placed by the testbench, because that edge moves with the phase of the two clocks. The interface's rules for it and for the edges of `STATUS` and `ingressK_ready` around an access (Registers, Ingress protocol) are read from the RTL and not checked.
   - The ring response time is checked in the ring run at 850 MHz and at three other clock ratios (`clk` at 4 and 12 ns with `ring_clk` at 10 ns, and `ring_clk` at 4 ns with `clk` at 1.176 ns), on every access and behind forwarded words in three traffic shapes. The clocks are ideal, so a synchronizer that resolves one edge late is not modelled. A request sooner than four `clk` periods after the previous response is left untimed, and none came so soon.
   - The credits run checks that each port runs dry with beats waiting within 800 cycles, a deadline and not a figure of the interface, which bounds nothing there. The slowest port took 192 cycles in the credits runs from seeds 1 to 20.
 - Earlier open items, on the level of the table (commit 58600c1): 3,098 clock trunk shapes below M6 laid by the detailed router (the project's rule report), and so sign-off's fault check, which cannot plant the three rule faults while the rule report fails on the clean database; each fault was seen to fail the report with its own line when planted by hand (runs, Hand-off views and timing models). Two trunk routes ahead of the signal nets did not meet the rule: with the windows of all trunks open at once it stalled at 37 markers, and in groups whose pin windows do not touch the second group held at 483 markers. The third attempt, the trunk route stage (a pad on M6 in each pin's own window, stubs to the pads, then each trunk's pads joined on M6 and M7 in a session of its own), routed all 280 trunks of the globally routed database with 0 markers and 0 trunk shapes off M6 and M7 in the rule report (runs, Clock trunks routed ahead of the signal nets). The first detailed route around those trunks held at 26 markers and stopped on the router's connectivity check on three trunks whose wires it had taken up; with the trunks held as special nets the route reached 0 markers but the router crashed writing its result back (pin access points). A later run cleared the stored pin access catalog before each route and copied the trunks' wires back after it (the router's write-back drops a special net's wires): the level routed with 0 markers, its rule report passed and sign-off planted and saw all three rule faults, but the router had not kept its spacing to the held trunks, so sign-off's routing, DRC and LVS checks failed (10 shorts between trunks and signal nets). Its ECO could not cut the one clock leaf over the slew limit, whose copy would need a trunk routed again (clock pin slew 61.14 ps at TT), and its latest clock pin reads 365.6 ps at SS. That run ended SIGNOFF FAIL (commit f34c390; runs, Clock trunks routed ahead of the signal nets), so the trunk stage went out of the route chain until the trunks were held as special wires (see above). The global route ended at setup +13.7 ps and hold +8.4 ps, short of the +25 and +10 ps set for starting the detailed route; the timing ECO closed the rest on the extracted wires (runs, Clock leaf drivers; Timing ECO on the leaf driver tree's routed level). Release 1.0 is not declared.
