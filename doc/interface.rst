@@ -166,7 +166,7 @@ Latency and throughput
 
 From an acknowledgment sampled at the pins at edge n, the read or atomic that it releases is sampled at its slice pins no later than edge n + 7, when the port has credits (see below) and at most three other streams have released requests for that port. Without competition it takes 4 cycles.
 
-The bound applies to a read taken at the ingress pins at edge n - 3 or earlier, to a single-beat atomic taken at edge n - 5 or earlier, and to a 128-bit compare-and-swap whose first beat was taken at edge n - 7 or earlier and whose second beat at edge n - 5 or earlier. For an atomic, no other stream's atomic may wait for the operand memory in that time. The request must also have been taken after the last beat of every older read and atomic of its stream was sampled at a slice port, because a request that waited behind them in the ordering memory can reach the head FIFO after the acknowledgment. The credits that count are those sampled at the port's ``sliceNN_credit`` pin up to edge n, less one for each beat sampled at the port up to edge n + 3. The bound needs one of them for the request and one for each beat granted to another stream ahead of it, so four always suffice.
+The bound applies to a read taken at the ingress pins at edge n - 3 or earlier, to a single-beat atomic taken at edge n - 5 or earlier, and to a 128-bit compare-and-swap whose first beat was taken at edge n - 7 or earlier and whose second beat at edge n - 5 or earlier. For an atomic, no other stream's atomic may wait for the operand memory in that time. The last beat of every older read and atomic of its stream must have been sampled at a slice port at edge n - 1 or earlier. The credits that count are those sampled at the port's ``sliceNN_credit`` pin up to edge n, less one for each beat sampled at the port up to edge n + 3. The bound needs one of them for the request and one for each beat granted to another stream ahead of it, so four always suffice.
 
 The bound does not hold for a read that waited while 2^W or more later writes of its stream went to one slice: its snapshot of that slice then reads as not reached once it reaches the head, and it leaves only when the later writes to that slice are acknowledged up to the 2^W-th one after it. Order is kept either way. The bound also covers only the first read that an acknowledgment releases. Reads of the same stream released by that acknowledgment behind it follow at one per cycle from the head FIFO, or one per two cycles from the ordering memory.
 
