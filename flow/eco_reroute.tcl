@@ -13,7 +13,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 # its fifth pass to its twentieth on the first routed ECO). Every net that a marker names loses
 # its wire and gets its guides back, from this database where it has them and from the main
 # route's database where not; every other net keeps its wire and has no guide, so the router
-# takes up those nets alone. Up to three rounds, each on the markers of the one before. The
+# takes up those nets alone. Up to five rounds, each on the markers of the one before. The
 # ECO's route held its count from its fifth pass on, so a round stops after eight passes and
 # the next one takes up its markers' nets afresh. Each round saves its database, unfilled, so
 # that a run cut off in a later round keeps what the earlier ones routed; a round that leaves
@@ -22,9 +22,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 # (flow/trunk_hold.tcl); a marker on a trunk takes up only its other net, and the trunks named
 # are listed. A signal net closer to a trunk than the kit's corner-to-corner spacing on M2 to
 # M5 (flow/trunk_corner.tcl), which the router does not check against the held trunks, is
-# taken up as if a marker named it. The router lays about half of them with such a corner
-# again, so corners can be left after the last round (runs, Clock trunks routed ahead of the
-# signal nets).
+# taken up as if a marker named it, and its trunk corners get fences for the rounds that follow,
+# which the router keeps its spacing to; a few corners are left all the same (see there).
 set guide_db [odb::dbDatabase_create]
 odb::read_db $guide_db $build_dir/5_2_route.odb
 set guide_block [[$guide_db getChip] getBlock]
@@ -80,11 +79,14 @@ proc add_corner_nets {var} {
   set corners [trunk_corner_nets]
   set ids [dict create]
   foreach net $nets { dict set ids [$net getId] 1 }
+  set fences 0
   foreach entry $corners {
-    lassign $entry net layer distance
+    lassign $entry net layer distance pairs
     puts $report [format "corner to a trunk: %s on %s, %.1f nm" [$net getName] $layer $distance]
     if {![dict exists $ids [$net getId]]} { lappend nets $net }
+    incr fences [corner_fences_add $pairs]
   }
+  puts $report "corner fences added: $fences"
   return [llength $corners]
 }
 set corners [add_corner_nets nets]
@@ -93,9 +95,10 @@ puts "signal nets at a corner closer than the corner spacing to a trunk: $corner
 
 remove_fillers
 set saved_guides [dict create]
+set max_rounds 5
 set round 0
 set last_markers [expr {$markers + $corners}]
-while {($markers || $corners) && $round < 3} {
+while {($markers || $corners) && $round < $max_rounds} {
   incr round
   if {$unnamed} { puts $report "round $round: $unnamed markers name no net and are left to the router" }
   set chosen [dict create]
@@ -114,16 +117,20 @@ while {($markers || $corners) && $round < 3} {
   set tries 0
   while 1 {
     clear_pin_access
+    set fences [corner_fences 1]
     hold_trunks 1
     set message [detailed_route_named -droute_end_iter 8 -or_seed 1 -verbose 1 -output_drc $drc_file]
     hold_trunks 0 $build_dir/5_3_eco.odb
+    corner_fences 0
+    puts $report "round $round: routed with $fences corner fences"
     if {$message eq ""} break
     set stopped [without_trunks [nets_in_message $message]]
     if {[incr tries] > 3 || ![llength $stopped]} {
       close $report
       error "ECO reroute failed: $message"
     }
-    puts $report "round $round: detailed route stopped: $message; [llength $stopped] nets named in it are taken up"
+    set dropped [corner_fences_drop_near $message]
+    puts $report "round $round: detailed route stopped: $message; [llength $stopped] nets named in it are taken up, $dropped corner fences near its pins dropped"
     take_up_nets $stopped
   }
   lassign [drc_report_nets $drc_file] markers nets unnamed

@@ -3,17 +3,18 @@
 # wire_shapes (scripts/report_common.tcl).
 #
 # The router keeps its spacing to the trunks held as special wires, but not the kit's convex
-# corner-to-corner spacing on M2 to M5: sign-off's DRC on the first level routed so found 10
-# corner-to-corner misses on M3 in its 107 sampled windows, each between the metal of a trunk's
-# via stack near a pin and a signal wire that ends diagonally 18 nm from it (runs, Clock trunks
-# routed ahead of the signal nets). So the reroute stage lists every signal net with such a
-# corner on M2 to M5 and routes it again, and lists again after. Routed again as it was, about
-# half of them came back with such a corner (104 nets, then 54 after the first round). Two
-# ways of making the router keep the corner spacing stopped on pins without an access point
-# (DRT-1231), since both also hold near the pins: a rule of twice the minimum spacing on M2 to
-# M5 for those nets, and obstructions over every trunk shape on M2 to M5 grown by the corner
-# spacing less the minimum spacing (47,962 markers after the first pass). Neither is in the
-# stage.
+# corner-to-corner spacing on M2 to M5, which is wider than the minimum spacing: a signal wire
+# that ends diagonally 18 nm from the metal of a trunk's via stack misses M3's 20 nm. So the
+# reroute stage lists every signal net with such a corner on M2 to M5, puts a fence at each
+# trunk corner so listed (below), routes those nets again, and lists again after each round.
+# The fences go only where a corner was laid: obstructions over every trunk shape on M2 to M5
+# leave pins next to the trunk stubs without an access point (DRT-1231).
+#
+# The router does not always keep its spacing to a fence: on the ECO's database of the current
+# flow, 104 nets at 163 trunk corners came down to 4 nets after the stage's three rounds, each
+# 18.1 to 19.7 nm from a fenced corner and laid the same way in the second and third rounds.
+# Two of them lie through a patch that the router adds to a wire after its route; why the
+# other two were laid so was not traced. Those corners stay in the routed database.
 
 # Corner-to-corner spacing of each layer (LEF58_CORNERSPACING of the kit's technology LEF), in
 # database units: a signal shape and a trunk shape on one layer whose projections do not
@@ -21,7 +22,10 @@
 set trunk_corner_spacing {M2 20 M3 20 M4 40 M5 40}
 
 # The signal nets with a shape closer than the corner spacing to a trunk shape, corner to
-# corner, on M2 to M5. Returns a list of {net layer distance} with one entry per net.
+# corner, on M2 to M5. Returns a list of {net layer distance corners} with one entry per net:
+# layer and distance of the net's closest corner, and every corner pair of the net as
+# {layer tx1 ty1 tx2 ty2 sx sy}, the trunk shape and the side of it that the signal shape lies
+# on (1: above or right, -1: below or left).
 proc trunk_corner_nets {} {
   global trunk_corner_spacing
   set bin 1000
@@ -45,6 +49,7 @@ proc trunk_corner_nets {} {
     if {[dict exists $trunk_ids [$net getId]] || [$net getWire] eq "NULL"} continue
     if {[$net getSigType] in {POWER GROUND}} continue
     set worst ""
+    set corners [dict create]
     foreach shape [wire_shapes $net] {
       lassign $shape layer x1 y1 x2 y2
       if {![dict exists $trunk_corner_spacing $layer]} continue
@@ -59,14 +64,103 @@ proc trunk_corner_nets {} {
             # A corner pair: apart or just touching on both axes.
             if {$gap_x < 0 || $gap_y < 0} continue
             set distance [expr {sqrt($gap_x * $gap_x + $gap_y * $gap_y)}]
-            if {$distance < $limit && ($worst eq "" || $distance < [lindex $worst 2])} {
-              set worst [list $net $layer $distance]
-            }
+            if {$distance >= $limit} continue
+            if {$worst eq "" || $distance < [lindex $worst 2]} { set worst [list $net $layer $distance] }
+            set sx [expr {$x1 >= $tx2 ? 1 : -1}]
+            set sy [expr {$y1 >= $ty2 ? 1 : -1}]
+            dict set corners [list $layer $tx1 $ty1 $tx2 $ty2 $sx $sy] 1
           }
         }
       }
     }
-    if {$worst ne ""} { lappend found $worst }
+    if {$worst ne ""} { lappend found [list {*}$worst [dict keys $corners]] }
   }
   return $found
+}
+
+# CORNER FENCES
+# The router keeps the minimum spacing, measured corner to corner as well, to an obstruction.
+# So a corner that the reroute stage lists gets an obstruction at the trunk shape's corner: the
+# trunk shape's corner square, at most the corner spacing on a side, grown towards the signal
+# on both axes by the corner spacing less the layer's minimum spacing. A signal corner at the
+# minimum spacing from it lies more than the corner spacing from the trunk's corner. Unlike
+# obstructions over every trunk shape (see above), one goes only where a corner was laid, and
+# the stage keeps each for its later rounds. Fences are {layer x1 y1 x2 y2} in database units.
+set corner_fence_boxes [dict create]
+set corner_fence_dropped [dict create]
+set corner_fence_list {}
+
+# Adds the fences of the given corners ({layer tx1 ty1 tx2 ty2 sx sy}) to the stage's set,
+# except those dropped for a pin; returns how many are new.
+proc corner_fences_add {corners} {
+  global corner_fence_boxes corner_fence_dropped trunk_corner_spacing
+  set tech [ord::get_db_tech]
+  set added 0
+  foreach corner $corners {
+    lassign $corner layer tx1 ty1 tx2 ty2 sx sy
+    set limit [dict get $trunk_corner_spacing $layer]
+    set grow [expr {$limit - [[$tech findLayer $layer] getSpacing]}]
+    if {$grow <= 0} { error "corner fence on $layer: corner spacing $limit is not above the minimum spacing" }
+    # Grown on the signal's side only, and reaching into the trunk shape by at most the corner
+    # spacing.
+    if {$sx > 0} { set x1 [expr {max($tx1, $tx2 - $limit)}]; set x2 [expr {$tx2 + $grow}]
+    } else { set x1 [expr {$tx1 - $grow}]; set x2 [expr {min($tx2, $tx1 + $limit)}] }
+    if {$sy > 0} { set y1 [expr {max($ty1, $ty2 - $limit)}]; set y2 [expr {$ty2 + $grow}]
+    } else { set y1 [expr {$ty1 - $grow}]; set y2 [expr {min($ty2, $ty1 + $limit)}] }
+    set box [list $layer $x1 $y1 $x2 $y2]
+    if {[dict exists $corner_fence_boxes $box] || [dict exists $corner_fence_dropped $box]} continue
+    dict set corner_fence_boxes $box 1
+    incr added
+  }
+  return $added
+}
+
+# make 1: an obstruction for each fence of the set; make 0: they go again. Returns their number.
+proc corner_fences {make} {
+  global corner_fence_boxes corner_fence_list
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  if {!$make} {
+    foreach obstruction $corner_fence_list { odb::dbObstruction_destroy $obstruction }
+    set corner_fence_list {}
+    return 0
+  }
+  if {[llength $corner_fence_list]} { error "corner fences made twice" }
+  foreach box [dict keys $corner_fence_boxes] {
+    lassign $box layer x1 y1 x2 y2
+    lappend corner_fence_list [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+  }
+  return [llength $corner_fence_list]
+}
+
+# Drops from the set every fence within a micrometre of an instance whose pin a router message
+# names (a pin without an access point, DRT-1231); those fences are not added again. Returns
+# how many were dropped.
+proc corner_fences_drop_near {message} {
+  global corner_fence_boxes corner_fence_dropped
+  set block [ord::get_db_block]
+  set reach [expr {[$block getDbUnitsPerMicron]}]
+  set areas {}
+  foreach word [split $message " \t\n(),"] {
+    set word [string trimright $word ".:"]
+    if {$word eq ""} continue
+    set iterm [$block findITerm $word]
+    if {$iterm eq "NULL"} continue
+    set bbox [[$iterm getInst] getBBox]
+    lappend areas [list [expr {[$bbox xMin] - $reach}] [expr {[$bbox yMin] - $reach}] \
+      [expr {[$bbox xMax] + $reach}] [expr {[$bbox yMax] + $reach}]]
+  }
+  set dropped 0
+  foreach box [dict keys $corner_fence_boxes] {
+    lassign $box layer x1 y1 x2 y2
+    foreach area $areas {
+      lassign $area ax1 ay1 ax2 ay2
+      if {$x2 < $ax1 || $x1 > $ax2 || $y2 < $ay1 || $y1 > $ay2} continue
+      dict unset corner_fence_boxes $box
+      dict set corner_fence_dropped $box 1
+      incr dropped
+      break
+    }
+  }
+  return $dropped
 }
