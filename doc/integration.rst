@@ -3,7 +3,7 @@ Yacuiba-IOU integration notes
 
 Yacuiba-IOU (``yacuiba_iou``) is one flat block of 279.504 x 186.300 um with nine SRAM macros, and the accelerator places it twice, once per x16 host port. It takes ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz, and it has two modes, ``func`` and ``shift``. Pins, protocols and registers are specified in the Yacuiba-IOU interface, and these notes give what the chip needs to place, clock, reset, configure, test, power and route over the block.
 
-Unless a section names another source, the figures come from the routed level of the run "Clock gates higher in the tree" (runs, Clock gates higher in the tree). The clock latency table comes from the later run "Timing ECO on the leaf driver tree's routed level" (runs, Timing ECO on the leaf driver tree's routed level), whose final database is the one handed off; its sign-off is still open on the clock trunk layer rule, so the figures will be replaced by those of the run that closes it if its tree differs.
+Unless a section names another source, the figures come from the routed level of the run "Clock gates higher in the tree" (runs, Clock gates higher in the tree). The clock latency table comes from the later run "Corner fences at the clock trunks" (runs, Corner fences at the clock trunks), whose final database is the one handed off. Its sign-off is open on corner spacing on M3 between the clock trunks and signal wires, and on the read release rate.
 
 Pin map
 -------
@@ -122,7 +122,7 @@ Clock latency
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the clock pin. The chip therefore clocks the flops on the other side of each port with an insertion delay equal to the block's mean arrival below, and the spread of each group is what remains for skew. The views' SDC states the same thing by tying the port delays to one register clock pin near the mean (``u_crossbar/g_port[4].data[11]`` for ``clk`` and ``u_ring_node/access_address[4]`` for ``ring_clk``). The Liberty models carry each tree as the minimum and maximum clock tree path of its clock pin.
 
-The table is the clock report (``make clock-report``) on the final database of the run "Clock trunks routed ahead of the signal nets" (its section "Trunks held as special wires"), read with the views' SS SPEF and the late derate on clock cells and wires. It is the one place in these notes for insertion delay.
+The table is the clock report (``make clock-report``) in the sign-off of the run "Corner fences at the clock trunks", read with the views' SS SPEF and the late derate on clock cells and wires. It is the one place in these notes for insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -136,17 +136,17 @@ The table is the clock report (``make clock-report``) on the final database of t
    * - ``clk``, mean of every register and SRAM clock pin
      - \-
      - 20,516
-     - 300.5
+     - 300.4
      - 222.0
    * - ``clk``, every register and SRAM clock pin
      - \-
      - 20,516
-     - 253.0 to 348.7
+     - 252.9 to 348.7
      - 184.8 to 272.4
    * - ingress inputs
      - 836
      - 2,500
-     - 287.8 to 318.1
+     - 287.7 to 318.2
      - 211.1 to 236.9
    * - ``ingressK_ready``
      - 4
@@ -156,13 +156,13 @@ The table is the clock report (``make clock-report``) on the final database of t
    * - slice requests and link up
      - 3,504
      - 3,490
-     - 281.9 to 322.2
+     - 281.8 to 322.2
      - 210.0 to 243.8
    * - acknowledgments and credits
      - 160
      - 160
      - 258.9 to 327.1
-     - 189.4 to 252.4
+     - 189.3 to 252.4
    * - ``ring_in_*``
      - 17
      - 80
