@@ -21,9 +21,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 # special wires and take their wires back from the ECO's database after it
 # (flow/trunk_hold.tcl); a marker on a trunk takes up only its other net, and the trunks named
 # are listed. A signal net closer to a trunk than the kit's corner-to-corner spacing on M2 to
-# M5 (flow/trunk_corner.tcl), which the router does not check against the held trunks, is
-# taken up as if a marker named it, and its trunk corners get fences for the rounds that follow,
-# which the router keeps its spacing to; a few corners are left all the same (see there).
+# M5 (flow/trunk_corner.tcl) is taken up as if a marker named it, and its trunk corners get
+# fences for the rounds that follow. The few corners left go to the corner mend stage.
 set guide_db [odb::dbDatabase_create]
 odb::read_db $guide_db $build_dir/5_2_route.odb
 set guide_block [[$guide_db getChip] getBlock]

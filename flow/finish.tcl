@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build_dir/5_4_eco_reroute.odb
+read_db $build_dir/5_5_corner_mend.odb
 
 # HAND-OFF DATABASE AND NETLIST
 # Taps and fillers carry no logic and stay out of the netlist.

@@ -30,6 +30,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/c
 ROUTE_THREADS := 12
 STAGE = cd $(FLOW_ROOT) && BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) \
         $(OPENROAD) -no_init -no_splash -exit -threads $(or $(3),$(NUM_CORES)) -log $(BUILD_DIR)/logs/$(2).log $(1)
+STAGE_IN = cd $(FLOW_ROOT) && BUILD_DIR=$(1) FLOW_HOME=$(FLOW_HOME) \
+        $(OPENROAD) -no_init -no_splash -exit -threads $(4) -log $(1)/logs/$(3).log $(2)
 COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/common.tcl
 FLOW_SDC := $(FLOW_ROOT)/constraints/yacuiba_iou.flow.sdc $(FLOW_ROOT)/constraints/yacuiba_iou.func.sdc
 FUNC_SDC := $(FLOW_ROOT)/constraints/yacuiba_iou.func.sdc
@@ -113,7 +115,7 @@ check-floorplan:
 cts: $(BUILD_DIR)/4_cts.odb
 route-global: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
-eco: $(BUILD_DIR)/5_4_eco_reroute.odb
+eco: $(BUILD_DIR)/5_5_corner_mend.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -169,7 +171,30 @@ $(BUILD_DIR)/eco_reroute.inputs: $(BUILD_DIR)/5_3_eco.odb FORCE
 $(BUILD_DIR)/5_4_eco_reroute.odb: $(BUILD_DIR)/eco_reroute.inputs
 	$(call STAGE,$(FLOW_DIR)/eco_reroute.tcl,5_4_eco_reroute,$(ROUTE_THREADS))
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_4_eco_reroute.odb FORCE
+# Signal line ends left at a trunk corner closer than the corner spacing get a patch that runs
+# them past the trunk's edge (flow/corner_mend.tcl). The router's checker judges each patch's
+# window in a session of its own, and only then is the database written.
+MEND_SCRIPTS := $(FLOW_DIR)/corner_mend.tcl $(FLOW_ROOT)/scripts/report_common.tcl
+$(BUILD_DIR)/corner_mend.inputs: $(BUILD_DIR)/5_4_eco_reroute.odb FORCE
+	$(call stamp_inputs,$< $(MEND_SCRIPTS) $(COMMON))
+$(BUILD_DIR)/5_5_corner_mend.odb: $(BUILD_DIR)/corner_mend.inputs
+	export MEND_PART=patch; $(call STAGE,$(FLOW_DIR)/corner_mend.tcl,5_5_corner_mend_patch,$(ROUTE_THREADS))
+	export MEND_PART=check; $(call STAGE,$(FLOW_DIR)/corner_mend.tcl,5_5_corner_mend_check,$(ROUTE_THREADS))
+
+# The check of that stage on two planted faults, each in a folder of its own: both must fail.
+.PHONY: corner-mend-faults
+corner-mend-faults:
+	@test -f $(BUILD_DIR)/5_4_eco_reroute.odb || { echo "no $(BUILD_DIR)/5_4_eco_reroute.odb to plant faults on"; exit 1; }
+	@for fault in unmended short; do \
+	  dir=$(BUILD_DIR)/mend_fault_$$fault; rm -rf $$dir; mkdir -p $$dir/logs $$dir/reports; \
+	  ln -s $(BUILD_DIR)/5_4_eco_reroute.odb $$dir/5_4_eco_reroute.odb; \
+	  export MEND_FAULT=$$fault MEND_PART=patch; $(call STAGE_IN,$$dir,$(FLOW_DIR)/corner_mend.tcl,patch,$(ROUTE_THREADS)) || exit 1; \
+	  export MEND_PART=check; if $(call STAGE_IN,$$dir,$(FLOW_DIR)/corner_mend.tcl,check,$(ROUTE_THREADS)); then \
+	    echo "corner mend check passed on planted fault $$fault"; exit 1; fi; \
+	  echo "corner mend check failed on planted fault $$fault, as it must"; \
+	done
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_5_corner_mend.odb FORCE
 	$(call stamp_inputs,$< $(FLOW_DIR)/finish.tcl $(COMMON))
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/final.inputs
 	$(call STAGE,$(FLOW_DIR)/finish.tcl,6_final)

@@ -2,19 +2,18 @@
 # Sourced by the ECO's reroute stage (flow/eco_reroute.tcl). Needs clock_network and
 # wire_shapes (scripts/report_common.tcl).
 #
-# The router keeps its spacing to the trunks held as special wires, but not the kit's convex
-# corner-to-corner spacing on M2 to M5, which is wider than the minimum spacing: a signal wire
-# that ends diagonally 18 nm from the metal of a trunk's via stack misses M3's 20 nm. So the
-# reroute stage lists every signal net with such a corner on M2 to M5, puts a fence at each
-# trunk corner so listed (below), routes those nets again, and lists again after each round.
-# The fences go only where a corner was laid: obstructions over every trunk shape on M2 to M5
-# leave pins next to the trunk stubs without an access point (DRT-1231).
+# The kit's convex corner-to-corner spacing on M2 to M5 is wider than the gap between adjacent
+# tracks, and the router leaves such corners at the held trunks: it mends a corner by a patch
+# that runs the signal's line end across the marker up to the other shape's edge and stops
+# there, level with it. So the reroute stage lists every signal net with a shape closer than
+# that to a trunk shape, corner to corner, on M2 to M5, puts a fence at each trunk corner so
+# listed (below), routes those nets again, and lists again after each round. The fences go only
+# where a corner was laid: obstructions over every trunk shape on M2 to M5 leave pins next to
+# the trunk stubs without an access point (DRT-1231).
 #
-# The router does not always keep its spacing to a fence: on the ECO's database of the current
-# flow, 104 nets at 163 trunk corners came down to 4 nets after the stage's three rounds, each
-# 18.1 to 19.7 nm from a fenced corner and laid the same way in the second and third rounds.
-# Two of them lie through a patch that the router adds to a wire after its route; why the
-# other two were laid so was not traced. Those corners stay in the routed database.
+# At a fence, the router's patch stops just short of the fence, 3 nm short of the trunk, so a
+# few line ends stay at a corner after the last round. The corner mend stage (flow/corner_mend.tcl)
+# runs them past the trunk's edge.
 
 # Corner-to-corner spacing of each layer (LEF58_CORNERSPACING of the kit's technology LEF), in
 # database units: a signal shape and a trunk shape on one layer whose projections do not
