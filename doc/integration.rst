@@ -3,7 +3,7 @@ Yacuiba-IOU integration notes
 
 Yacuiba-IOU (``yacuiba_iou``) is one flat block of 279.504 x 186.300 um with nine SRAM macros, and the accelerator places it twice, once per x16 host port. It takes ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz, and it has two modes, ``func`` and ``shift``. Pins, protocols and registers are specified in the Yacuiba-IOU interface, and these notes give what the chip needs to place, clock, reset, configure, test, power and route over the block.
 
-Unless a section names another source, the figures come from the routed level of the run "Clock gates higher in the tree" (runs, Clock gates higher in the tree). The clock latency table comes from the later run "Corner fences at the clock trunks" (runs, Corner fences at the clock trunks), whose final database is the one handed off. Its sign-off is open on corner spacing on M3 between the clock trunks and signal wires, and on the read release rate.
+Unless a section names another source, the figures come from the routed level of the run "Clock gates higher in the tree" (runs, Clock gates higher in the tree). The clock latency table comes from the later run "Corner mend at the clock trunks" (runs, Corner mend at the clock trunks), whose final database is the one handed off. Its sign-off is open on the read release rate alone.
 
 Pin map
 -------
@@ -122,7 +122,7 @@ Clock latency
 
 The port budgets count from the mean arrival of the clock at the block's registers, not from the clock pin. The chip therefore clocks the flops on the other side of each port with an insertion delay equal to the block's mean arrival below, and the spread of each group is what remains for skew. The views' SDC states the same thing by tying the port delays to one register clock pin near the mean (``u_crossbar/g_port[4].data[11]`` for ``clk`` and ``u_ring_node/access_address[4]`` for ``ring_clk``). The Liberty models carry each tree as the minimum and maximum clock tree path of its clock pin.
 
-The table is the clock report (``make clock-report``) in the sign-off of the run "Corner fences at the clock trunks", read with the views' SS SPEF and the late derate on clock cells and wires. It is the one place in these notes for insertion delay.
+The table is the clock report (``make clock-report``) in the sign-off of the run "Corner mend at the clock trunks", read with the views' SS SPEF and the late derate on clock cells and wires. It is the one place in these notes for insertion delay.
 
 .. list-table::
    :header-rows: 1

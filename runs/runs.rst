@@ -38,6 +38,8 @@ Every run that decided something, newest last. Timing is at SS with 5% OCV and 3
 30 Special wires, sign-off (24)     sign-off        +15.0     0.0       -2.5    0         fail    \-
 31 Corner fences, reroute (25)      ECO reroute     \-        \-        \-      \-        5       \-
 32 Corner fences, sign-off (26)     sign-off        +15.7     0.0       +3.8    0         fail    15,711 um2
+33 Corner mend (27)                 corner mend     \-        \-        \-      \-        0       \-
+34 Corner mend, sign-off (28)       sign-off        +15.7     0.0       +3.8    0         0       15,711 um2
 == ===============================  ==============  ========  ========  ======  ========  ======  ==================
 
 Hold in run 2 is with ideal clocks, and from run 3 on it is at FF with propagated clocks. DRC in run 5 is the detailed router's count after its first pass. (1) From one global route run by hand on the placed database, outside the flow. (2) Run 3 is the second of the four clock tree trials, after timing repair with placement parasitics; the other three trials are in its record. (3) Standard cells after the clock tree and timing repair (110,926 cells, 16,000 of them hold buffers), taps and fill aside, from the floorplan report on the repaired database. (4) 101,103 cells, 5,891 of them hold buffers from the clock tree stage, from the floorplan report on the globally routed database. (5) The detailed router's own count; sign-off's DRC passed on its 107 sampled windows.
@@ -67,5 +69,7 @@ Rows 25 to 27 are the route chain with the trunk stage and the trunks held durin
 Rows 28 to 30 are the route chain with the trunks held as special wires, fenced on M6 and M7, during each detailed route (commit 806fd57 and the commits that follow it, 12 threads; runs, Clock trunks routed ahead of the signal nets), from the trunk stage's database of rows 25 to 27. (22) Slack from the timing ECO's extraction of the routed level, SS and FF; the router's count after its ninth pass. (23) Slack from the ECO's own repair; the router's count after its eighth pass, which the reroute stage took to 0 in its first round. (24) Sign-off's slack (func at SS, and hold at FF in both modes), from ``make signoff`` stopped after its rtl stage; DRC failed on 10 corner-to-corner spacing misses on M3 in its sampled windows, and LVS passed. The ECO with the hold and corner fixes that follow had not been signed off when this table was written.
 
 Rows 31 and 32 are the route chain with fences at the trunk corners in the ECO's reroute stage, built from an empty build folder at commit c466c53 (8 threads, the detailed routes on 12; runs, Corner fences at the clock trunks). Its stages up to the ECO gave the figures of rows 28 and 29. (25) Markers after the reroute stage's third and last round, each naming a rerouted net and fence obstructions; the stage's list still held 4 nets at a trunk corner. (26) Sign-off's slack, from extracted parasitics; routing and DRC failed only on corner spacing on M3 (2 items and 1 item), now on the pending list.
+
+Rows 33 and 34 are the corner mend stage after the reroute and the sign-off of its level (commit d21a736, 8 threads, the routes and the stage on 12; runs, Corner mend at the clock trunks). The build kept the stages up to the ECO of rows 31 and 32, and the reroute, run again, repeated row 31. (27) Signal and trunk corners left after the stage's 4 patches, by its own list, and no marker new in any patch's window. (28) Sign-off's slack, from extracted parasitics; SIGNOFF OPEN on the read release rate alone, with routing and DRC passed.
 
 The release run's measurement over 40 rounds is a testbench run without layout figures, so it has no row here (runs, Read release rate over many rounds).
